@@ -113,3 +113,142 @@ early: $(NETLIST)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# CLOCK TREE
+CTS_VARS := DONT_USE SDC_FLOW CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+  CTS_BUF_DISTANCE \
+  SETUP_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_ITERATIONS HOLD_MARGIN
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE
+
+.PHONY: cts
+cts: $(FLOW_DIR)/cts.odb
+
+$(STAMPS)/cts: $(FLOW_DIR)/place.odb FORCE
+	@$(STAMP) $@ $(call settings,$(CTS_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/place.odb $(wildcard flow/cts/*) $(COMMON) $(SDC_FILES) $(KIT_VIEWS)
+
+$(FLOW_DIR)/cts.odb: $(STAMPS)/cts
+	$(OPENROAD) -log $(LOGS)/cts.log flow/cts/cts.tcl
+
+# ROUTING
+GRT_VARS := DONT_USE SDC_FLOW MACRO_HALO ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
+  GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_ANTENNA_ITERATIONS \
+  SETUP_MARGIN SETUP_REPAIR_TNS SETUP_REPAIR_ITERATIONS HOLD_MARGIN
+DRT_VARS := DONT_USE SDC_FLOW ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS DRT_TOP_LAYER DRT_END_ITER DRT_REPAIR_ROUNDS
+export ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS GRT_ADJUSTMENTS
+export GRT_CONGESTION_ITERATIONS GRT_ANTENNA_ITERATIONS FILL_CELLS DRT_TOP_LAYER DRT_END_ITER DRT_REPAIR_ROUNDS
+
+.PHONY: grt route
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+
+$(STAMPS)/grt: $(FLOW_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(call settings,$(GRT_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/cts.odb flow/route/global.tcl flow/route/sram_antennas.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS)
+
+$(FLOW_DIR)/grt.odb: $(STAMPS)/grt
+	$(OPENROAD) -log $(LOGS)/grt.log flow/route/global.tcl
+
+$(STAMPS)/route: $(FLOW_DIR)/grt.odb FORCE
+	@$(STAMP) $@ $(call settings,$(DRT_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/grt.odb flow/route/detail.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS)
+
+$(FLOW_DIR)/route.odb: $(STAMPS)/route
+	$(OPENROAD) -log $(LOGS)/route.log flow/route/detail.tcl
+
+# FINAL AND GDS
+# The whole chain from a clean checkout is 'make final gds measure'.
+# final.odb comes with final.def, final.v, final_pwr.v, final.sdc and
+# final.spef.
+FINAL_VARS := SDC_FLOW FILL_CELLS RCX_RULES
+GDS_VARS   := DESIGN GDS_ALLOW_EMPTY
+export RCX_RULES SC_GDS MACRO_GDS KLAYOUT_LYT LAYER_MAP GDS_ALLOW_EMPTY
+
+.PHONY: final gds
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+$(STAMPS)/final: $(FLOW_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FINAL_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/route.odb flow/final/final.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(RCX_RULES)
+
+$(FLOW_DIR)/final.odb: $(STAMPS)/final
+	$(OPENROAD) -log $(LOGS)/final.log flow/final/final.tcl
+
+$(STAMPS)/gds: $(FLOW_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(call settings,$(GDS_VARS)) "KLAYOUT=$$($(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)')" \
+	  -- $(FLOW_DIR)/final.def flow/final/gds.py $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(SC_GDS) $(MACRO_GDS) \
+	  $(KLAYOUT_LYT) $(LAYER_MAP)
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds
+	$(KLAYOUT_PYTHON) flow/final/gds.py 2>&1 | tee $(LOGS)/gds.log
+
+# MEASUREMENTS
+# Utilisation, clock insertion and skew at each corner, setup and hold
+# slack, the hold-slack histogram and transitions of one stage's database,
+# each corner in a session of its own: MEASURE_STAGE=cts, grt or final.
+export MEASURE_STAGE
+MEASURE := $(OPENROAD) -log $(LOGS)/measure_$(MEASURE_STAGE)
+
+.PHONY: measure
+measure: $(FLOW_DIR)/$(MEASURE_STAGE).odb
+	$(MEASURE)_utilisation.log flow/measure/utilisation.tcl
+	MEASURE_CORNER=slow $(MEASURE)_clocks_slow.log flow/measure/clocks.tcl
+	MEASURE_CORNER=fast $(MEASURE)_clocks_fast.log flow/measure/clocks.tcl
+	MEASURE_CORNER=slow $(MEASURE)_setup_slow.log flow/measure/timing.tcl
+	MEASURE_CORNER=fast $(MEASURE)_hold_fast.log flow/measure/timing.tcl
+	MEASURE_CORNER=fast $(MEASURE)_hold_histogram.log flow/measure/hold.tcl
+	MEASURE_CORNER=slow $(MEASURE)_transition.log flow/measure/transition.tcl
+
+# GATE-LEVEL CHECKS
+# Icarus, four-state, on a gate-level netlist with the kit's cell and SRAM
+# models. GATE_NETLIST is a Verilog netlist or a database (.odb), which is
+# written to Verilog in the gate folder first; NETLIST already names the
+# synthesis netlist. SCAN_LIST is the stitch list: each chain's flops in
+# shift order. The checks take the netlist as it is and start no flow
+# stage; a missing netlist or stitch list fails.
+# flush: every chain shifts a marker and a 0011 pattern end to end.
+# xcheck: control outputs are known after reset, with idle inputs.
+# flush-broken, xcheck-broken: pass only when the check fails on a broken
+# copy (a cut chain, two swapped flops, a floating reset, no reset).
+GATE_DIR     := $(FLOW_DIR)/gate
+GATE_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_LIST    ?= $(FLOW_DIR)/place/scan_chains.txt
+GATE_BREAK   := $(PYTHON) flow/check/netlist_break.py
+
+.PHONY: gate-checks flush flush-broken flush-cut flush-swap xcheck xcheck-broken xcheck-float xcheck-noreset
+gate-checks: flush xcheck flush-broken xcheck-broken
+flush-broken: flush-cut flush-swap
+xcheck-broken: xcheck-float xcheck-noreset
+
+flush:
+	@mkdir -p $(GATE_DIR)
+	$(PYTHON) flow/check/scan_flush.py --netlist $(GATE_NETLIST) --chains $(SCAN_LIST) \
+	  --out $(GATE_DIR)/flush | tee $(GATE_DIR)/flush.rpt
+
+flush-cut:
+	@mkdir -p $(GATE_DIR)/broken
+	$(GATE_BREAK) cut --netlist $(GATE_NETLIST) --chains $(SCAN_LIST) --chain 3 --out $(GATE_DIR)/broken/cut.v
+	$(PYTHON) flow/check/scan_flush.py --netlist $(GATE_DIR)/broken/cut.v --chains $(SCAN_LIST) \
+	  --out $(GATE_DIR)/flush_cut --expect-fail 3 | tee $(GATE_DIR)/flush_cut.rpt
+
+flush-swap:
+	@mkdir -p $(GATE_DIR)/broken
+	$(GATE_BREAK) swap --netlist $(GATE_NETLIST) --chains $(SCAN_LIST) --chain 5 --out $(GATE_DIR)/broken/swap.v
+	$(PYTHON) flow/check/scan_flush.py --netlist $(GATE_DIR)/broken/swap.v --chains $(SCAN_LIST) \
+	  --out $(GATE_DIR)/flush_swap --expect-fail 5 | tee $(GATE_DIR)/flush_swap.rpt
+
+xcheck:
+	@mkdir -p $(GATE_DIR)
+	$(PYTHON) flow/check/xcheck.py --netlist $(GATE_NETLIST) --out $(GATE_DIR)/xcheck | tee $(GATE_DIR)/xcheck.rpt
+
+xcheck-float:
+	@mkdir -p $(GATE_DIR)/broken
+	$(GATE_BREAK) float-reset --netlist $(GATE_NETLIST) --port cmd_ready --out $(GATE_DIR)/broken/float_reset.v
+	$(PYTHON) flow/check/xcheck.py --netlist $(GATE_DIR)/broken/float_reset.v --out $(GATE_DIR)/xcheck_float \
+	  --expect-fail cmd_ready | tee $(GATE_DIR)/xcheck_float.rpt
+
+xcheck-noreset:
+	@mkdir -p $(GATE_DIR)
+	$(PYTHON) flow/check/xcheck.py --netlist $(GATE_NETLIST) --out $(GATE_DIR)/xcheck_noreset \
+	  --plusarg +no_reset --expect-fail cpl_ready | tee $(GATE_DIR)/xcheck_noreset.rpt
