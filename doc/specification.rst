@@ -178,7 +178,7 @@ The final stage compares registered keys only. With keys registered at edge A, s
 dau_admit
 ~~~~~~~~~
 
-Admits the candidate at an even edge when it is valid and the dispatch queue grants an admission credit. The admission ``{die, tag}`` goes to the predictor (update at the next odd edge) and to the bank A read (address at the next odd edge, macro read at the following even edge). One admission every two cycles at most.
+Admits the candidate at an even edge when it is valid and the dispatch queue grants an admission credit. The admission ``{die, tag}`` goes to the predictor (update at the next odd edge) and to the bank A read (address at the next odd edge, macro read at the following even edge). One admission every two cycles at most. The admission register also holds the admitted die decoded, one bit per die, so each predictor and each stage-1 leaf reads a register of its own rather than a shared die decoder. The correction, training and refill-load pulses are registered decoded in the same way.
 
 dau_dispatch
 ~~~~~~~~~~~~

@@ -63,6 +63,7 @@ module batroun_dau import dau_pkg::*; #(
   logic [TAG_W-1:0]                      held_tag;
   logic                                  held;
   logic                                  accept;
+  logic                                  accept_request;
   logic [TAG_W-1:0]                      accept_tag;
   logic [WORD_W-1:0]                     bank_a_write;
   logic [WORD_W-1:0]                     bank_b_write;
@@ -99,6 +100,7 @@ module batroun_dau import dau_pkg::*; #(
   // predictor
   logic                                  load_valid;
   logic [DIE_W-1:0]                      load_die;
+  logic [N_DIES-1:0]                     load_hot;
   logic [TAG_W-1:0]                      load_tag;
   logic [CLASS_W-1:0]                    load_class;
   logic [TIME_W-1:0]                     load_deadline;
@@ -106,10 +108,12 @@ module batroun_dau import dau_pkg::*; #(
   logic [AGE_W-1:0]                      load_age;
   logic                                  trn_valid;
   logic [DIE_W-1:0]                      trn_die;
+  logic [N_DIES-1:0]                     trn_hot;
   logic [CLASS_W-1:0]                    trn_class;
   logic [P_W-1:0]                        trn_p;
   logic                                  cor_valid;
   logic [DIE_W-1:0]                      cor_die;
+  logic [N_DIES-1:0]                     cor_hot;
   logic [N_DIES-1:0]                     fatal;
   logic [N_DIES-1:0][KEY_W-1:0]          key;
   logic [N_DIES-1:0][KEY_W-1:0]          key_la;
@@ -122,6 +126,7 @@ module batroun_dau import dau_pkg::*; #(
   logic [TAG_W-1:0]                      cand_tag;
   logic                                  adm_valid;
   logic [DIE_W-1:0]                      adm_die;
+  logic [N_DIES-1:0]                     adm_hot;
   logic [TAG_W-1:0]                      adm_tag;
   // latency table
   logic [LT_ENTRY_W-1:0]                 table_a_word;
@@ -172,6 +177,7 @@ module batroun_dau import dau_pkg::*; #(
     .held_tag       (held_tag),
     .held           (held),
     .accept         (accept),
+    .accept_request (accept_request),
     .accept_tag     (accept_tag),
     .bank_a_word    (bank_a_write),
     .bank_b_word    (bank_b_write),
@@ -195,6 +201,7 @@ module batroun_dau import dau_pkg::*; #(
     .rst_n       (rst_core_n),
     .epoch       (epoch),
     .set_valid   (accept),
+    .set_request (accept_request),
     .set_tag     (accept_tag),
     .clear_valid (adm_valid),
     .clear_tag   (adm_tag),
@@ -235,6 +242,7 @@ module batroun_dau import dau_pkg::*; #(
   dau_ht_bank #(.BANK_B(1'b0)) u_bank_a (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .slot       (slot),
     .write      (accept),
     .write_tag  (accept_tag),
     .write_word (bank_a_write),
@@ -246,6 +254,7 @@ module batroun_dau import dau_pkg::*; #(
   dau_ht_bank #(.BANK_B(1'b1)) u_bank_b (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .slot       (slot),
     .write      (accept),
     .write_tag  (accept_tag),
     .write_word (bank_b_write),
@@ -313,6 +322,7 @@ module batroun_dau import dau_pkg::*; #(
     .age          (age),
     .load_valid   (load_valid),
     .load_die     (load_die),
+    .load_hot     (load_hot),
     .load_tag     (load_tag),
     .load_class   (load_class),
     .load_deadline (load_deadline),
@@ -344,10 +354,13 @@ module batroun_dau import dau_pkg::*; #(
     .now_grp    (now_grp),
     .adm_valid  (adm_valid),
     .adm_die    (adm_die),
+    .adm_hot    (adm_hot),
     .cor_valid  (cor_valid),
     .cor_die    (cor_die),
+    .cor_hot    (cor_hot),
     .load_valid (load_valid),
     .load_die   (load_die),
+    .load_hot   (load_hot),
     .load_tag   (load_tag),
     .load_class (load_class),
     .load_deadline (load_deadline),
@@ -355,6 +368,7 @@ module batroun_dau import dau_pkg::*; #(
     .load_age   (load_age),
     .trn_valid  (trn_valid),
     .trn_die    (trn_die),
+    .trn_hot    (trn_hot),
     .trn_class  (trn_class),
     .trn_p      (trn_p),
     .fatal      (fatal),
@@ -375,12 +389,13 @@ module batroun_dau import dau_pkg::*; #(
     .tag_next   (tag_next),
     .adm_valid  (adm_valid),
     .adm_die    (adm_die),
+    .adm_hot    (adm_hot),
     .cand_valid (cand_valid),
     .cand_die   (cand_die),
     .cand_tag   (cand_tag)
   );
 
-  dau_admit u_admit (
+  dau_admit #(.N_DIES(N_DIES)) u_admit (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .slot       (slot),
@@ -390,7 +405,8 @@ module batroun_dau import dau_pkg::*; #(
     .credit     (credit),
     .adm_valid  (adm_valid),
     .adm_die    (adm_die),
-    .adm_tag    (adm_tag)
+    .adm_tag    (adm_tag),
+    .adm_hot    (adm_hot)
   );
 
   // EAST: COMPLETION AND DISPATCH
@@ -406,6 +422,7 @@ module batroun_dau import dau_pkg::*; #(
     .weight        (weight),
     .cor_valid     (cor_valid),
     .cor_die       (cor_die),
+    .cor_hot       (cor_hot),
     .train_read    (train_read),
     .train_write   (train_write),
     .train_entry   (train_entry),
@@ -415,6 +432,7 @@ module batroun_dau import dau_pkg::*; #(
     .table_written (table_written),
     .trn_valid     (trn_valid),
     .trn_die       (trn_die),
+    .trn_hot       (trn_hot),
     .trn_class     (trn_class),
     .trn_p         (trn_p),
     .error_cpl     (error_cpl),

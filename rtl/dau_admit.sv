@@ -1,7 +1,9 @@
 // Admission register: takes the selected candidate at a slot edge when the dispatch queue grants a credit.
 module dau_admit
   import dau_pkg::*;
-(
+#(
+  parameter int N_DIES = 32
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic slot,
@@ -11,7 +13,8 @@ module dau_admit
   input  logic credit,
   output logic adm_valid,
   output logic [DIE_W-1:0] adm_die,
-  output logic [TAG_W-1:0] adm_tag
+  output logic [TAG_W-1:0] adm_tag,
+  output logic [N_DIES-1:0] adm_hot              // adm_valid decoded by die
 );
 
   logic take;
@@ -20,11 +23,15 @@ module dau_admit
   assign take = slot && cand_valid && credit;
 
   // PULSE
+  // The decoded copy gives every predictor its own register, so no die decoder and no
+  // array-wide fan-out sit between the admission and the per-die updates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adm_valid <= 1'b0;
+      adm_hot <= '0;
     end else begin
       adm_valid <= take;
+      adm_hot <= take ? N_DIES'(1) << cand_die : '0;
     end
   end
 
@@ -35,5 +42,8 @@ module dau_admit
       adm_tag <= cand_tag;
     end
   end
+
+  // CHECKS
+  a_hot_matches: assert property (@(posedge clk) adm_hot == (adm_valid ? N_DIES'(1) << adm_die : '0));
 
 endmodule

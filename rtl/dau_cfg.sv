@@ -103,8 +103,14 @@ module dau_cfg import dau_pkg::*; #(
       admitted_count <= '0;
       completed_count <= '0;
     end else begin
-      admitted_count <= admitted_count + COUNT_W'(admitted);
-      completed_count <= completed_count + COUNT_W'(completed);
+      // The event selects a precomputed increment: added as a carry-in, it would ripple
+      // through every bit after the late in-flight check.
+      if (admitted) begin
+        admitted_count <= admitted_count + COUNT_W'(1);
+      end
+      if (completed) begin
+        completed_count <= completed_count + COUNT_W'(1);
+      end
     end
   end
 

@@ -16,6 +16,7 @@ module dau_cpl import dau_pkg::*; #(
   // correction
   output logic                  cor_valid,
   output logic [DIE_W-1:0]      cor_die,
+  output logic [N_DIES-1:0]     cor_hot,                 // cor_valid decoded by die
   // latency table port B
   output logic                  train_read,
   output logic                  train_write,
@@ -27,6 +28,7 @@ module dau_cpl import dau_pkg::*; #(
   // training broadcast
   output logic                  trn_valid,
   output logic [DIE_W-1:0]      trn_die,
+  output logic [N_DIES-1:0]     trn_hot,                 // trn_valid decoded by die
   output logic [CLASS_W-1:0]    trn_class,
   output logic [P_W-1:0]        trn_p,
   // events
@@ -94,9 +96,11 @@ module dau_cpl import dau_pkg::*; #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cor_valid <= 1'b0;
+      cor_hot <= '0;
       decode_train <= 1'b0;
     end else begin
       cor_valid <= in_ok;
+      cor_hot <= in_ok ? N_DIES'(1) << in_die : '0;
       decode_train <= train_read;
     end
   end
@@ -217,9 +221,11 @@ module dau_cpl import dau_pkg::*; #(
     if (!rst_n) begin
       written <= 1'b0;
       trn_valid <= 1'b0;
+      trn_hot <= '0;
     end else begin
       written <= train_write;
       trn_valid <= written;
+      trn_hot <= written ? N_DIES'(1) << table_entry[LT_INDEX_W-1:CLASS_W] : '0;
     end
   end
 
@@ -233,5 +239,7 @@ module dau_cpl import dau_pkg::*; #(
   a_mean_in_range: assert property (@(posedge clk) !delta_valid || !mean_new[LT_W]);
   a_dev_in_range: assert property (@(posedge clk) !delta_valid || !dev_new[LT_W]);
   a_write_phase: assert property (@(posedge clk) !train_write || !slot);
+  a_cor_hot: assert property (@(posedge clk) cor_hot == (cor_valid ? N_DIES'(1) << cor_die : '0));
+  a_trn_hot: assert property (@(posedge clk) trn_hot == (trn_valid ? N_DIES'(1) << trn_die : '0));
 
 endmodule

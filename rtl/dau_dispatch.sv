@@ -42,15 +42,23 @@ module dau_dispatch import dau_pkg::*; (
 
   // QUEUE
   // Entry 0 is the output register; dsp_ready moves the queue without a register in between.
+  // dsp_ready arrives late, so each entry's next word is formed for both outcomes from
+  // registered state and dsp_ready picks one of them at the register.
   logic [DSP_DEPTH-1:0]             queue_valid;
   logic [DSP_DEPTH-1:0][WORD_W-1:0] queue_word;
   logic                             leave;
   logic [DSP_DEPTH-1:0]             shifted;
   logic [DSP_DEPTH-1:0]             take;
+  logic [DSP_DEPTH-1:0]             take_stay;
+  logic [DSP_DEPTH-1:0]             take_leave;
+  logic [DSP_DEPTH-1:0][WORD_W-1:0] word_stay;
+  logic [DSP_DEPTH-1:0][WORD_W-1:0] word_leave;
 
   assign leave = queue_valid[0] && dsp_ready;
   assign shifted = leave ? (queue_valid >> 1) : queue_valid;
-  assign take = incoming ? (~shifted & {shifted[DSP_DEPTH-2:0], 1'b1}) : '0;
+  assign take = leave ? take_leave : take_stay;
+  assign take_stay = incoming ? (~queue_valid & {queue_valid[DSP_DEPTH-2:0], 1'b1}) : '0;
+  assign take_leave = incoming ? (~(queue_valid >> 1) & {queue_valid[DSP_DEPTH-1:1], 1'b1}) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,17 +68,19 @@ module dau_dispatch import dau_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DSP_DEPTH - 1; i++) begin
-      if (take[i]) begin
-        queue_word[i] <= incoming_word;
-      end else if (leave) begin
-        queue_word[i] <= queue_word[i+1];
+  always_comb begin
+    for (int i = 0; i < DSP_DEPTH; i++) begin
+      word_stay[i] = take_stay[i] ? incoming_word : queue_word[i];
+      if (i < DSP_DEPTH - 1) begin
+        word_leave[i] = take_leave[i] ? incoming_word : queue_word[i+1];
+      end else begin
+        word_leave[i] = take_leave[i] ? incoming_word : queue_word[i];
       end
     end
-    if (take[DSP_DEPTH-1]) begin
-      queue_word[DSP_DEPTH-1] <= incoming_word;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_word <= leave ? word_leave : word_stay;
   end
 
   assign dsp_valid = queue_valid[0];

@@ -4,6 +4,7 @@ module dau_ht_bank import dau_pkg::*; #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              slot,                 // high in cycles ending at even edges
   // write request (even edge)
   input  logic              write,
   input  logic [TAG_W-1:0]  write_tag,
@@ -37,9 +38,11 @@ module dau_ht_bank import dau_pkg::*; #(
     end
   end
 
-  // Write data loads every edge: the macro only takes it with a write.
+  // Write data loads every edge: the macro only takes it with a write. Writes come in cycles
+  // ending at even edges and reads in the others, so the phase picks the address and the late
+  // acceptance decision stays off the address register.
   always_ff @(posedge clk) begin
-    tag_q <= write ? write_tag : read_tag;
+    tag_q <= slot ? write_tag : read_tag;
     word_q <= write_word;
   end
 
@@ -134,5 +137,7 @@ module dau_ht_bank import dau_pkg::*; #(
 
   // CHECKS
   a_one_access: assert property (@(posedge clk) !(write && read));
+  a_write_phase: assert property (@(posedge clk) !write || slot);
+  a_read_phase: assert property (@(posedge clk) !read || !slot);
 
 endmodule

@@ -15,6 +15,7 @@ module dau_ingress import dau_pkg::*; #(
   output logic [TAG_W-1:0]      held_tag,
   input  logic                  held,
   output logic                  accept,
+  output logic                  accept_request,            // a command with a valid die, held or not
   output logic [TAG_W-1:0]      accept_tag,
   // host-tag bank words
   output logic [WORD_W-1:0]     bank_a_word,
@@ -61,7 +62,8 @@ module dau_ingress import dau_pkg::*; #(
   assign command = pop && kind == KIND_CMD;
   assign die_ok = word_die < DIE_W'(N_DIES);
   assign held_tag = word_tag;
-  assign accept = command && die_ok && !held;
+  assign accept_request = command && die_ok;
+  assign accept = accept_request && !held;
   assign accept_tag = word_tag;
 
   // DEADLINE

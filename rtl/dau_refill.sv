@@ -36,6 +36,7 @@ module dau_refill import dau_pkg::*; #(
   // predictor load
   output logic                    load_valid,
   output logic [DIE_W-1:0]        load_die,
+  output logic [N_DIES-1:0]       load_hot,               // load_valid decoded by die
   output logic [TAG_W-1:0]        load_tag,
   output logic [CLASS_W-1:0]      load_class,
   output logic [TIME_W-1:0]       load_deadline,
@@ -238,10 +239,12 @@ module dau_refill import dau_pkg::*; #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
+      load_hot <= '0;
       error_np <= 1'b0;
       error_link <= 1'b0;
     end else begin
       load_valid <= finish;
+      load_hot <= finish ? N_DIES'(1) << hold_die : '0;
       error_np <= finish && checked && (copy0_ok != copy1_ok);
       error_link <= finish && broken;
     end
@@ -274,7 +277,7 @@ module dau_refill import dau_pkg::*; #(
                       + LIST_COUNT_W'(append_valid && append_die == DIE_W'(die));
         if (start && choice[die]) begin
           in_flight[die] <= 1'b1;
-        end else if (load_valid && load_die == DIE_W'(die)) begin
+        end else if (load_hot[die]) begin
           in_flight[die] <= 1'b0;
         end
         if (finish && broken && hold_die == DIE_W'(die)) begin
@@ -299,6 +302,7 @@ module dau_refill import dau_pkg::*; #(
   end
 
   // CHECKS
+  a_load_hot: assert property (@(posedge clk) load_hot == (load_valid ? N_DIES'(1) << load_die : '0));
   a_one_head_write: assert property (@(posedge clk)
     !(append_valid && finish && hold_advance && append_die == hold_die && count[append_die] == '0));
 

@@ -12,6 +12,7 @@ module dau_select
   input  logic [N_DIES-1:0][TAG_W-1:0] tag_next,
   input  logic adm_valid,
   input  logic [DIE_W-1:0] adm_die,
+  input  logic [N_DIES-1:0] adm_hot,
   output logic cand_valid,
   output logic [DIE_W-1:0] cand_die,
   output logic [TAG_W-1:0] cand_tag
@@ -99,7 +100,6 @@ module dau_select
     return best;
   endfunction
 
-  logic [N_DIES-1:0] candidate_hot;
   logic [N_GROUPS-1:0][KEY_W-1:0] stage_key;
   logic [N_GROUPS-1:0][INDEX_W-1:0] stage_index;
   logic [N_GROUPS-1:0][TAG_W-1:0] stage_tag;
@@ -111,22 +111,12 @@ module dau_select
   final_t [FINAL_LEAVES-1:0] final_leaf;
   final_t winner;
 
-  // CANDIDATE COPY
-  // One-hot candidate registered at every edge. At an admission it names adm_die, so the mask
-  // below is one AND with adm_valid rather than a die decoder on the stage-1 path.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidate_hot <= '0;
-    end else begin
-      candidate_hot <= N_DIES'(1) << cand_die;
-    end
-  end
-
   // STAGE 1: GROUP WINNERS
   // The die admitted at the last slot edge leaves its group, since its head is on the way to
   // dispatch; its look-ahead key competes in a register of its own below. Clearing the valid bit
   // is enough: an invalid key loses to every valid one. This keeps the 34-bit substitution
-  // multiplexer off every leaf: one selection by adm_die serves the whole array.
+  // multiplexer off every leaf: one selection by adm_die serves the whole array. The decoded
+  // admission register gives each leaf its own bit, so the mask is one gate.
   for (genvar g = 0; g < N_GROUPS; g++) begin : gen_group
     leaf_t [GROUP-1:0] leaf;
     leaf_t best;
@@ -135,7 +125,7 @@ module dau_select
       localparam int DIE = g * GROUP + l;
       if (DIE < N_DIES) begin : gen_die
         logic admitted;
-        assign admitted = adm_valid && candidate_hot[DIE];
+        assign admitted = adm_hot[DIE];
         assign leaf[l].key = {key[DIE][KEY_W-1] && !admitted, key[DIE][KEY_W-2:0]};
         assign leaf[l].tag = tag_head[DIE];
         assign leaf[l].index = INDEX_W'(l);
@@ -216,7 +206,7 @@ module dau_select
   assign cand_tag = winner.tag;
 
   // INTERFACE RULES
-  assert property (@(posedge clk) !adm_valid || candidate_hot == N_DIES'(1) << adm_die)
-    else $error("candidate copy differs from the admitted die");
+  assert property (@(posedge clk) adm_hot == (adm_valid ? N_DIES'(1) << adm_die : '0))
+    else $error("decoded admission differs from the admitted die");
 
 endmodule

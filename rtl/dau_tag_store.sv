@@ -5,6 +5,7 @@ module dau_tag_store import dau_pkg::*; (
   input  logic             epoch,
   // acceptance: held, age 0
   input  logic             set_valid,
+  input  logic             set_request,          // set_valid before the held check
   input  logic [TAG_W-1:0] set_tag,
   // admission: released
   input  logic             clear_valid,
@@ -29,7 +30,9 @@ module dau_tag_store import dau_pkg::*; (
       if (clear_valid) begin
         held_bits[clear_tag] <= 1'b0;
       end
-      if (set_valid) begin
+      // A request for a held tag sets a bit that is already set, so the held check stays
+      // off this path.
+      if (set_request) begin
         held_bits[set_tag] <= 1'b1;
       end
     end
@@ -49,8 +52,12 @@ module dau_tag_store import dau_pkg::*; (
         ages_next[tag] = (ages[tag] == AGE_LATE) ? AGE_LATE : ages[tag] + AGE_W'(1);
       end
     end
-    if (set_valid) begin
-      ages_next[set_tag] = '0;
+    // Each tag checks its own held bit, which is the held check for the tag requested, so the
+    // 256-way held selection stays off the age registers.
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (set_request && set_tag == TAG_W'(tag) && !held_bits[tag]) begin
+        ages_next[tag] = '0;
+      end
     end
   end
 
@@ -58,10 +65,17 @@ module dau_tag_store import dau_pkg::*; (
     ages <= ages_next;
   end
 
-  assign age = ages_next[age_tag];
+  // The read selects from the registered ages and forwards a same-edge acceptance at the end,
+  // so the acceptance decision does not pass through the 256-way selection.
+  logic [AGE_W-1:0] age_held;
+
+  assign age_held = ages[age_tag];
+  assign age = (set_valid && set_tag == age_tag) ? '0
+             : (epoch && age_held != AGE_LATE) ? age_held + AGE_W'(1) : age_held;
 
   // CHECKS
   a_set_free: assert property (@(posedge clk) !set_valid || !held_bits[set_tag]);
+  a_set_request: assert property (@(posedge clk) set_valid == (set_request && !held_bits[set_tag]));
   a_clear_held: assert property (@(posedge clk) !clear_valid || held_bits[clear_tag]);
 
 endmodule
