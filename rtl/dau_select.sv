@@ -19,11 +19,9 @@ module dau_select
 );
 
   localparam int N_GROUPS = (N_DIES + GROUP - 1) / GROUP;
-  localparam int HALF = GROUP / 2;
   localparam int INDEX_W = $clog2(GROUP);
   localparam int N_FINAL = N_GROUPS + 1;        // group winners and the look-ahead candidate
   localparam int FINAL_LEAVES = 1 << $clog2(N_FINAL);
-  localparam int FINAL_HALF = FINAL_LEAVES / 2;
   localparam int RANK_W = KEY_W + DIE_W;        // key, then the lower die on equal keys
 
   typedef struct packed {
@@ -37,65 +35,57 @@ module dau_select
     logic [TAG_W-1:0] tag;
   } final_t;
 
-  // Best of GROUP leaves: a level of pairs, then every two pair winners compared at once, which
-  // takes one compare-and-select level off the path; the winner is picked by AND-OR on the
-  // one-hot result. Equal keys go to the lower index: the lower candidate wins with a key at
-  // least as large.
+  // Best of GROUP leaves: every pair of leaves compared at once, then the winner picked by AND-OR
+  // on the one-hot result. A tree of pairs takes two compare-and-select levels, each with a
+  // 34-bit select fanned out behind it; this takes one compare level and one select. Equal keys
+  // go to the lower index: a leaf wins over a lower one only with a larger key.
   function automatic leaf_t group_best(input leaf_t [GROUP-1:0] leaf);
-    leaf_t [HALF-1:0] pair;
-    logic [HALF-1:0][HALF-1:0] ahead;
-    logic [HALF-1:0] wins;
+    logic [GROUP-1:0][GROUP-1:0] ahead;
+    logic [GROUP-1:0] wins;
     leaf_t best;
-    for (int i = 0; i < HALF; i++) begin
-      pair[i] = (leaf[2 * i].key >= leaf[2 * i + 1].key) ? leaf[2 * i] : leaf[2 * i + 1];
-    end
     ahead = '0;
-    for (int i = 0; i < HALF; i++) begin
-      for (int j = i + 1; j < HALF; j++) begin
-        ahead[i][j] = pair[i].key >= pair[j].key;
+    for (int i = 0; i < GROUP; i++) begin
+      for (int j = i + 1; j < GROUP; j++) begin
+        ahead[i][j] = leaf[i].key >= leaf[j].key;
       end
     end
     best = '0;
-    for (int i = 0; i < HALF; i++) begin
+    for (int i = 0; i < GROUP; i++) begin
       wins[i] = 1'b1;
-      for (int j = 0; j < HALF; j++) begin
+      for (int j = 0; j < GROUP; j++) begin
         if (j < i) begin
           wins[i] = wins[i] && !ahead[j][i];
         end else if (j > i) begin
           wins[i] = wins[i] && ahead[i][j];
         end
       end
-      best = best | (wins[i] ? pair[i] : '0);
+      best = best | (wins[i] ? leaf[i] : '0);
     end
     return best;
   endfunction
 
   // Best of the final candidates, by the same method on the rank.
   function automatic final_t final_best(input final_t [FINAL_LEAVES-1:0] leaf);
-    final_t [FINAL_HALF-1:0] pair;
-    logic [FINAL_HALF-1:0][FINAL_HALF-1:0] ahead;
-    logic [FINAL_HALF-1:0] wins;
+    logic [FINAL_LEAVES-1:0][FINAL_LEAVES-1:0] ahead;
+    logic [FINAL_LEAVES-1:0] wins;
     final_t best;
-    for (int i = 0; i < FINAL_HALF; i++) begin
-      pair[i] = (leaf[2 * i].rank >= leaf[2 * i + 1].rank) ? leaf[2 * i] : leaf[2 * i + 1];
-    end
     ahead = '0;
-    for (int i = 0; i < FINAL_HALF; i++) begin
-      for (int j = i + 1; j < FINAL_HALF; j++) begin
-        ahead[i][j] = pair[i].rank >= pair[j].rank;
+    for (int i = 0; i < FINAL_LEAVES; i++) begin
+      for (int j = i + 1; j < FINAL_LEAVES; j++) begin
+        ahead[i][j] = leaf[i].rank >= leaf[j].rank;
       end
     end
     best = '0;
-    for (int i = 0; i < FINAL_HALF; i++) begin
+    for (int i = 0; i < FINAL_LEAVES; i++) begin
       wins[i] = 1'b1;
-      for (int j = 0; j < FINAL_HALF; j++) begin
+      for (int j = 0; j < FINAL_LEAVES; j++) begin
         if (j < i) begin
           wins[i] = wins[i] && !ahead[j][i];
         end else if (j > i) begin
           wins[i] = wins[i] && ahead[i][j];
         end
       end
-      best = best | (wins[i] ? pair[i] : '0);
+      best = best | (wins[i] ? leaf[i] : '0);
     end
     return best;
   endfunction

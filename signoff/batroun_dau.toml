@@ -2,10 +2,14 @@ include = "signoff/batroun_dau.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another run's with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/batroun_dau.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/batroun_dau.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]

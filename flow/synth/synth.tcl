@@ -22,7 +22,6 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 # yosys-slang leaves init attributes that the flops of this kit cannot hold.
 setattr -unset init
 hierarchy -check -top $top
-design -save rtl
 
 # DONT USE
 set dont_use {}
@@ -30,19 +29,13 @@ foreach cell $::env(DONT_USE) {
   lappend dont_use -dont_use $cell
 }
 
-# COUNT BY RTL UNIT
-# A quick hierarchical mapping, for the cell count of each module; the flat
-# run below makes the netlist.
-synth -top $top
-dfflibmap -liberty $::env(LIB_SLOW) {*}$dont_use
-abc -liberty $::env(LIB_SLOW) {*}$dont_use
-opt_clean -purge
-tee -q -o $out/units.json stat -json -liberty $::env(LIB_SLOW)
-tee -o $out/units_stat.rpt stat -liberty $::env(LIB_SLOW)
-design -load rtl
-
 # GENERIC SYNTHESIS
-synth -top $top -flatten
+# No generic ABC pass: its area mapping turns the parallel-prefix adders of
+# the techmap into ripple chains before the delay mapping below sees them (a
+# predictor's worst path fell from 34 cells to 8 without it, for 20% more
+# cells). The hierarchy stays until the cells are mapped, so that ABC maps
+# each module on its own.
+synth -top $top -noabc
 chformal -remove
 delete {t:$print}
 opt -purge
@@ -64,6 +57,18 @@ puts $constr "set_load $::env(ABC_LOAD)"
 close $constr
 abc -script $::env(ABC_SCRIPT) -liberty $::env(LIB_SLOW) {*}$dont_use \
   -constr $out/abc.constr -D $::env(ABC_PERIOD_PS)
+
+# COUNT BY RTL UNIT
+# The mapped modules before they dissolve: the netlist's own cells, without
+# the tie cells added below.
+tee -q -o $out/units.json stat -json -liberty $::env(LIB_SLOW)
+tee -q -o $out/units_stat.rpt stat -liberty $::env(LIB_SLOW)
+
+# FLAT NETLIST
+# The kit's clock gate and the SRAMs stay as cells; every module of the RTL
+# dissolves into the top.
+flatten
+opt_clean -purge
 
 # CLEAN UP
 splitnets

@@ -1,4 +1,4 @@
-"""Cell count by RTL unit, from the hierarchical mapping's stat -json."""
+"""Cell count by RTL unit, from the stat -json of the mapped modules before flattening."""
 
 import collections
 import json
@@ -30,8 +30,8 @@ def main(stat_json, report):
                 row["flops"] += count if FLOP.match(cell) else 0
     total = {key: sum(row[key] for row in units.values()) for key in ("cells", "flops", "area")}
     with open(report, "w") as out:
-        out.write("Standard cells by RTL unit, own logic without submodules; hierarchical mapping at slow_1p08V_125C.\n")
-        out.write("The flat netlist is mapped for delay and has more cells: compare units by their share.\n\n")
+        out.write("Standard cells by RTL unit, own logic without submodules, as mapped at slow_1p08V_125C\n")
+        out.write("before flattening; tie cells, scan and repair come later.\n\n")
         out.write(f"{'unit':<28}{'instances':>10}{'cells':>10}{'flops':>10}{'area_um2':>12}{'share':>8}\n")
         for unit, row in sorted(units.items(), key=lambda item: -item[1]["area"]):
             share = 100.0 * row["area"] / total["area"] if total["area"] else 0.0
