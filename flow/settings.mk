@@ -50,12 +50,56 @@ MACRO_HALO     := 20
 # Target density = uniform density + PLACE_DENSITY_ADDON, so that free sites
 # stay spread through the core.
 PLACE_DENSITY_ADDON := 0.10
-GPL_TIMING    := 0
+GPL_TIMING    := 1
 SETUP_MARGIN  := 0.05
-# Setup repair works on every violating endpoint, for a bounded number of
-# iterations: the RTL misses the clock by several ns, and an unbounded repair
-# runs for many hours at this size.
+# Setup repair works on every violating endpoint, unbounded: bounded at 100
+# iterations it stopped at -2.81 ns in run r3, and reached -0.39 ns unbounded.
 SETUP_REPAIR_TNS := 100
-SETUP_REPAIR_ITERATIONS := 100
 HOLD_MARGIN   := 0.03
 SCAN_CHAINS   := 8
+
+# CLOCK TREE
+# Kit buffers only. Liberty's fanout limit of 8 binds the clock nets: leaf
+# clusters of 8 sinks at most, and trunk buffers 50 to 200 um apart. The
+# SRAMs' clock pins and the clock gates stay on the builder's macro tree, in
+# clusters of 150 um at most (diameters in um).
+CTS_BUFFERS                := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER            := sg13g2_buf_16
+CTS_CLUSTER_SIZE           := 8
+CTS_CLUSTER_DIAMETER       := 60
+CTS_MACRO_CLUSTER_DIAMETER := 150
+CTS_BUF_DISTANCE           := 100
+# Setup repair after the tree and at global route stops after this many
+# iterations, so that neither stage runs for hours.
+SETUP_ITERATIONS_AFTER_TREE := 100
+
+# ROUTING
+# Signals and clocks on Metal2 to Metal5. Global-route reductions of 0.65 on
+# Metal2, 0.5 on Metal3 and 0.15 above keep detailed routing short at this
+# size. Fillers only, no decap cells, placed before detailed routing. The
+# antenna margin is in percent of the rule's ratio.
+ANTENNA_CELL              := sg13g2_antennanp
+ANTENNA_MARGIN            := 20
+GRT_SIGNAL_LAYERS         := Metal2-Metal5
+GRT_CLOCK_LAYERS          := Metal2-Metal5
+GRT_ADJUSTMENTS           := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+GRT_CONGESTION_ITERATIONS := 50
+GRT_ANTENNA_ITERATIONS    := 5
+FILL_CELLS                := sg13g2_fill_1 sg13g2_fill_2
+DRT_END_ITER              := 30
+DRT_REPAIR_ROUNDS         := 2
+
+# FINAL AND GDS
+# Extraction by the platform's RCX patterns. The GDS merges the kit's
+# standard-cell and SRAM layouts; the SRAMs' empty bit-kit cells are theirs.
+RCX_RULES       := $(PLATFORM)/rcx_patterns.rules
+SC_GDS          := $(PLATFORM)/gds/sg13g2_stdcell.gds
+MACRO_GDS       := $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+KLAYOUT_LYT     := $(PLATFORM)/sg13g2.lyt
+LAYER_MAP       := $(PLATFORM)/sg13g2.map
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+KLAYOUT_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# MEASUREMENTS
+# The database that 'make measure' reads: cts, grt or final.
+MEASURE_STAGE ?= final

@@ -36,3 +36,34 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - not run
      - 84,028
      - 58.0%
+   * - r1_place repeated
+     - 10116f2
+     - placement (repair bounded)
+     - -4.26
+     - -2,157
+     - 0.02
+     - not probed
+     - not run
+     - 84,028
+     - 58.0%
+   * - r2 (in r3_place)
+     - da060b1, per-module mapping
+     - placement (repair bounded)
+     - -3.52
+     - -2,503
+     - 0.02
+     - not probed
+     - not run
+     - 82,572 (synthesis)
+     - not recorded
+   * - r3_place
+     - da060b1, per-module mapping without the generic ABC pass
+     - placement (repair bounded)
+     - -2.81
+     - -275
+     - 0.02
+     - 0
+     - not run
+     - 96,741
+     - 57.7%
+

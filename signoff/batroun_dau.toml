@@ -36,3 +36,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops at floorplan and the chains are stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.read_gray", "u_cmd_fifo.write_gray", "u_ltable.swept"]
+reason = "the command FIFO's Gray pointers, and the end of the table sweep that opens cmd_ready, each through two flops of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.sync_meta", "u_rst_core.sync_out", "u_rst_host.sync_meta", "u_rst_host.sync_out"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through one two-flop synchroniser per clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.g_row[*].word"]
+to = ["u_cmd_fifo.out_word"]
+reason = "FIFO rows written in clk_host are read into clk_core only once the synchronised write pointer shows them written"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[1]", "cpl_data[2]", "cpl_data[3]", "cpl_data[4]", "cpl_data[5]", "cpl_data[6]", "cpl_data[7]", "cpl_data[8]", "cpl_data[9]"]
+reason = "completion flags 7:1 are reserved, and time bits 1:0 lie below the latency table's finest unit of 4 cycles"

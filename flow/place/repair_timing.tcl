@@ -8,8 +8,7 @@ estimate_parasitics -placement
 # TIMING REPAIR, SLOW AND FAST CORNERS
 # Setup at slow_1p08V_125C, hold at fast_1p32V_m40C, with ideal clocks; the
 # shift paths are timed because the flow's SDC leaves scan_en free.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) \
-  -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # DETAILED PLACEMENT
