@@ -69,9 +69,6 @@ CTS_CLUSTER_SIZE           := 8
 CTS_CLUSTER_DIAMETER       := 60
 CTS_MACRO_CLUSTER_DIAMETER := 150
 CTS_BUF_DISTANCE           := 100
-# Setup repair after the tree and at global route stops after this many
-# iterations, so that neither stage runs for hours.
-SETUP_ITERATIONS_AFTER_TREE := 100
 
 # ROUTING
 # Signals and clocks on Metal2 to Metal5. Global-route reductions of 0.65 on

@@ -66,4 +66,14 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - not run
      - 96,741
      - 57.7%
+   * - r4_place
+     - 433e19b
+     - placement
+     - +0.08
+     - 0
+     - 0.03
+     - 0
+     - not run
+     - 103,412
+     - 57.8%
 
