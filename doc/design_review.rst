@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before RTL, each time by reading it against the requirements and working concrete cases through it. Each finding below was fixed in the plan or the specification; the last column names the test or run that answers it, and the specification's review table tracks its state.
+The plan was reviewed twice before RTL, each time by reading it against the requirements and working concrete cases through it. Each finding below was fixed in the plan or the specification; the last column names the test or run that answers it, and the Review section of the specification tracks its state.
 
 .. list-table::
    :header-rows: 1

@@ -304,3 +304,241 @@ Timing budgets
      - 8 ns of the 40 ns shift period
    * - clock-domain crossings
      - at most 7.5 ns, latency ignored, no hold check
+
+Review
+------
+
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. The clock tree, routing, GDS, the full sign-off and the flight ECO have not been run on this design, so every row that rests on them is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 27 27
+
+   * - Item
+     - Requirement or risk
+     - Answered by
+     - State
+   * - clk_core
+     - 133.3 MHz (7.5 ns) setup at the slow corner with OCV.
+     - Placed timing, run r4_place
+     - met at placement, +0.08 ns worst setup slack and TNS 0 at slow_1p08V_125C
+   * - clk_host
+     - 125 MHz (8.0 ns), asynchronous, on the FIFO write side only.
+     - Placed timing, run r4_place
+     - met at placement, +2.22 ns worst setup slack at slow_1p08V_125C
+   * - Scan shift
+     - 25 MHz (40 ns) on both clocks in the shift mode.
+     - Sign-off timing of the shift mode
+     - open, routed run pending
+   * - Setup uncertainty
+     - 225 ps on every clock.
+     - Flow and sign-off constraints, run r4_place
+     - met, 0.225 ns is in run r4_place's setup figures
+   * - Hold, base
+     - Hold met with 40 ps uncertainty at the fast corner.
+     - Placed timing, run r4_place
+     - met at placement, +0.03 ns worst hold slack at fast_1p32V_m40C
+   * - Hold, flight
+     - Hold met with 60 ps uncertainty at the fast corner after the ECO.
+     - Flight ECO sign-off
+     - open, no ECO yet, with 122 endpoints under 0.1 ns at fast_1p32V_m40C and 60 ps in run r4_place
+   * - Transition, base
+     - At most 1.0 ns on core nets.
+     - Sign-off electrical check
+     - open, routed run pending
+   * - Transition, flight
+     - At most 0.6 ns on core nets after the ECO.
+     - Flight ECO sign-off
+     - open, no ECO yet, with 333 nets over 0.6 ns at slow_1p08V_125C in run r4_place
+   * - Hold buffers
+     - Under 8% of cell area after the ECO.
+     - Flight ECO record
+     - open, no ECO yet
+   * - Input delay
+     - Command port 3.2 ns of clk_host and completion port 3.4 ns of clk_core.
+     - Placed timing with the port budgets, run r4_place
+     - met at placement, within the worst setup slack of each clock (+2.22 ns clk_host, +0.08 ns clk_core) at slow_1p08V_125C
+   * - Output delay
+     - Dispatch port 3.8 ns of clk_core.
+     - Placed timing with the port budgets, run r4_place
+     - met at placement, within clk_core's +0.08 ns worst setup slack at slow_1p08V_125C
+   * - Modes
+     - Functional and scan shift modes, with full scan and clock gating.
+     - Sign-off timing in both modes
+     - open, routed run pending
+   * - Outline
+     - Rectangle of 1.6:1 east-west from a 56% starting utilisation.
+     - Floorplan check (``make check-floorplan``), run r4_place
+     - met, core 2,376.96 x 1,489.32 um (1.596:1) from 56.0% at the outline in run r4_place
+   * - Pins
+     - Command and configuration west, dispatch and completions east, clocks and scan south.
+     - Floorplan check (``make check-floorplan``), run r4_place
+     - met, no signal pin off its planned edge in run r4_place
+   * - Layers
+     - Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip.
+     - Sign-off routing and grid checks
+     - open, routed run pending
+   * - IR drop
+     - Static drop at most 3% per rail.
+     - Sign-off IR check
+     - open, routed run pending
+   * - Admission rate
+     - One admission every 2 cycles, sustained.
+     - Bench run ``workload`` (``admit_interval``)
+     - met, 2.000 cycles
+   * - Completion rate
+     - One completion every 2 cycles, sustained.
+     - Bench run ``workload`` (``cpl_interval``)
+     - met, 2.000 cycles
+   * - Correction latency
+     - A completion's correction reaches the selection within 6 cycles.
+     - Bench run ``workload`` (``correction_cycles``)
+     - met, 5 cycles against the limit of 6
+   * - Busy-until update
+     - The 24-bit compare-select and add completes in one cycle.
+     - Bench run ``one_die``, placed timing of the predictor keys
+     - met, +0.26 ns on the predictor keys at slow_1p08V_125C in run r4_place
+   * - Scan
+     - Full scan in eight chains, none mixing clocks, within 10% in length.
+     - Scan report and floorplan check, run r4_place
+     - met at placement, 7 chains of 1,295 to 1,296 flops on clk_core and 1 of 1,174 on clk_host (9.4% spread)
+   * - Gate-level checks
+     - A scan flush passes through every chain, and no control output is unknown after reset.
+     - ``make flush`` and ``make xcheck``
+     - met on run r1's placed database with 8 chains, and to be run again on the final netlist
+   * - ECO limits
+     - Under 3% of instances added or resized, no cell moved over 20 um, setup non-negative at the slow corner.
+     - Flight ECO record
+     - open, no ECO yet
+   * - ECO equivalence
+     - The ECO netlist is proved equivalent to the unchanged RTL.
+     - Flight ECO sign-off
+     - open, no ECO yet
+   * - Size
+     - About 31,000 placed cells, with 24 to 48 dies allowed.
+     - Run r4_place
+     - miss, 103,412 placed cells at N_DIES = 24, the lowest value allowed
+   * - Size check
+     - The sign-off size check compares the synthesised logic cells with its own bar.
+     - Sign-off check ``size``
+     - open, judged at the full sign-off run
+   * - Bench
+     - The self-checking testbench passes on the RTL.
+     - Sign-off check ``bench``
+     - met, 11 of 11 runs pass on the RTL of 6da1e56
+   * - Model
+     - The reference model passes its unit tests.
+     - ``python3 -m pytest model``
+     - met, 36 of 36 tests pass
+   * - Coverage
+     - The bench reaches 90% of the RTL's lines and of its branches.
+     - Sign-off run dev_mut2, RTL of 6da1e56
+     - met, 99.7% of lines and 98.8% of branches
+   * - Mutants
+     - The bench catches the drawn mutants over all modules and in control logic.
+     - Sign-off run dev_mut2, RTL of 6da1e56
+     - met, 30 of 30 and 19 of 20 in control logic caught, the survivor being ``u_refill.copy1_ok`` stuck at 1 in the next-pointer copy select, which no port can corrupt
+   * - Gate-level bench
+     - The bench passes on the synthesised and final netlists.
+     - Sign-off check ``gatesim``
+     - open, routed run pending
+   * - Equivalence
+     - The final netlist is proved equal to the synthesised netlist and the RTL.
+     - Sign-off checks ``equiv`` and ``rtl``
+     - open, routed run pending
+   * - Crossings
+     - Every crossing has a listed scheme, and the netlist has no structural fault.
+     - Sign-off run xing on run r3's placed database
+     - met on run r3's placed database, and to be run again on the final netlist
+   * - Clock tree
+     - Clocks are propagated through a built tree.
+     - Sign-off check ``clocks``
+     - open, routed run pending
+   * - Routing
+     - Every net routed with no open, short or antenna violation.
+     - Sign-off checks ``routing`` and ``antenna``
+     - open, routed run pending
+   * - Extracted timing
+     - Setup and hold in both modes at both corners with extracted parasitics and 5% OCV.
+     - Sign-off checks ``corners``, ``parasitics`` and ``slack``
+     - open, routed run pending
+   * - DRC and LVS
+     - The GDS is clean in DRC and LVS with no waiver.
+     - Sign-off checks ``drc`` and ``lvs``
+     - open, routed run pending
+   * - Sign-off
+     - Both revisions give SIGNOFF PASS at their own limits.
+     - ``make signoff``
+     - open, routed run pending
+   * - Risk, selection
+     - The selection tree gathers the slack values of a flop array spread across the block.
+     - Placed timing of the selection, run r4_place
+     - met at placement, +0.99 ns on the final stage at slow_1p08V_125C
+   * - Risk, fan-out
+     - The timestamp and the class targets fan out to every predictor.
+     - Placed timing of the predictor keys, run r4_place
+     - met at placement, +0.26 ns at slow_1p08V_125C
+   * - Risk, refill
+     - The head-refill path runs from the macros across the block to the array.
+     - Placed timing of the macro reads and the refill choice, run r4_place
+     - met at placement, macro reads +0.84 to +1.35 ns and refill choice +0.59 ns at slow_1p08V_125C
+   * - Risk, hold room
+     - At high utilisation there is little room for the ECO's hold buffers.
+     - Utilisation and hold reports of run r4_place, flight ECO record
+     - open, no ECO yet, with 57.8% utilisation and 52.7% free-row density in run r4_place
+   * - DR-1
+     - Ingress and refill race on one die.
+     - Bench run ``race``
+     - met, passes on the RTL of 6da1e56
+   * - DR-2
+     - Dispatch back-pressure overruns the skid buffer.
+     - Bench run ``backpressure``
+     - met, passes on the RTL of 6da1e56
+   * - DR-3
+     - The latency table cannot hold program and erase times.
+     - Model tests, bench run ``train``
+     - met, both pass on the RTL of 6da1e56
+   * - DR-4
+     - Admission and correction write busy-until in the same cycle.
+     - Bench run ``race`` (offsets -3 to +3)
+     - met, passes on the RTL of 6da1e56
+   * - DR-5
+     - The die just admitted cannot win the next slot.
+     - Bench run ``one_die``, placed timing of the selection, run r4_place
+     - met, final stage +0.99 ns and predictor keys +0.26 ns at slow_1p08V_125C
+   * - DR-6
+     - The single-die refill rate was overstated.
+     - Bench run ``one_die`` (``one_die_interval``)
+     - met, 6 cycles on the RTL of 6da1e56
+   * - DR-7
+     - Timestamp wrap at long idles, long holds and large targets.
+     - Bench runs ``wrap`` and ``config``
+     - met, both pass on the RTL of 6da1e56
+   * - DR-8
+     - Completions during the table sweep and for dies with nothing in flight.
+     - Bench runs ``reset`` and ``config``
+     - met, both pass on the RTL of 6da1e56
+   * - DR-9
+     - The core was sized at 69% utilisation.
+     - Utilisation report and global route, run r4_place
+     - met, 57.8% utilisation and overflow 0 (Metal2 54.8%, Metal3 55.3%)
+   * - DR-10
+     - Bank B faced a channel with no rows.
+     - Placed timing of bank B's reads, run r4_place, and the sign-off electrical check
+     - met at placement, +1.35 ns on bank B reads at slow_1p08V_125C, with pin capacitance open until the routed run
+   * - SR-1
+     - An admission hid the other dies of its group for one slot.
+     - Bench run ``order``
+     - met, passes on the RTL of 6da1e56
+   * - SR-2
+     - An overrun was counted twice.
+     - Model test, bench run ``order``
+     - met, both pass on the RTL of 6da1e56
+   * - SR-3
+     - A registered ``dsp_ready`` cannot tell whether the word on the port moved.
+     - Bench run ``backpressure``, placed port timing, run r4_place
+     - met, ``dsp_ready`` to the dispatch queue +0.08 ns at slow_1p08V_125C
+   * - SR-4
+     - The correction subtracted the table's current p.
+     - Model test, bench run ``order``
+     - met, both pass on the RTL of 6da1e56
