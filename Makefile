@@ -119,7 +119,6 @@ CTS_VARS := DONT_USE SDC_FLOW CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_C
   CTS_MACRO_CLUSTER_DIAMETER CTS_BUF_DISTANCE \
   SETUP_MARGIN SETUP_REPAIR_TNS HOLD_MARGIN
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_DIAMETER CTS_BUF_DISTANCE
-export
 
 .PHONY: cts
 cts: $(FLOW_DIR)/cts.odb
@@ -133,12 +132,13 @@ $(FLOW_DIR)/cts.odb: $(STAMPS)/cts
 
 # ROUTING
 GRT_VARS := DONT_USE SDC_FLOW MACRO_HALO ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
-  GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_ANTENNA_ITERATIONS \
+  GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_ANTENNA_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MARGIN \
   SETUP_MARGIN SETUP_REPAIR_TNS HOLD_MARGIN
 DRT_VARS := DONT_USE SDC_FLOW ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
   DRT_END_ITER DRT_REPAIR_ROUNDS
 export ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS GRT_ADJUSTMENTS
-export GRT_CONGESTION_ITERATIONS GRT_ANTENNA_ITERATIONS FILL_CELLS DRT_END_ITER DRT_REPAIR_ROUNDS
+export GRT_CONGESTION_ITERATIONS GRT_ANTENNA_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MARGIN FILL_CELLS
+export DRT_END_ITER DRT_REPAIR_ROUNDS
 
 .PHONY: grt route
 grt: $(FLOW_DIR)/grt.odb
@@ -158,21 +158,37 @@ $(STAMPS)/route: $(FLOW_DIR)/grt.odb FORCE
 $(FLOW_DIR)/route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/route.log flow/route/detail.tcl
 
+# REPAIR ON THE ROUTED DATABASE
+ECO_VARS := DONT_USE SDC_FLOW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+  EXTRACT_RULES CUT_OHMS FILL_CELLS ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
+  DRT_END_ITER DRT_REPAIR_ROUNDS
+export ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN EXTRACT_RULES CUT_OHMS
+
+.PHONY: eco
+eco: $(FLOW_DIR)/eco.odb
+
+$(STAMPS)/eco: $(FLOW_DIR)/route.odb FORCE
+	@$(STAMP) $@ $(call settings,$(ECO_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/route.odb flow/route/eco.tcl flow/route/extract.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
+
+$(FLOW_DIR)/eco.odb: $(STAMPS)/eco
+	$(OPENROAD) -log $(LOGS)/eco.log flow/route/eco.tcl
+
 # FINAL AND GDS
 # The whole chain from a clean checkout is 'make final gds measure'.
 # final.odb comes with final.def, final.v, final_pwr.v, final.sdc and
 # final.spef.
-FINAL_VARS := SDC_FLOW FILL_CELLS RCX_RULES
+FINAL_VARS := SDC_FLOW FILL_CELLS EXTRACT_RULES CUT_OHMS
 GDS_VARS   := DESIGN GDS_ALLOW_EMPTY
-export RCX_RULES SC_GDS MACRO_GDS KLAYOUT_LYT LAYER_MAP GDS_ALLOW_EMPTY
+export SC_GDS MACRO_GDS KLAYOUT_LYT LAYER_MAP GDS_ALLOW_EMPTY
 
 .PHONY: final gds
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-$(STAMPS)/final: $(FLOW_DIR)/route.odb FORCE
+$(STAMPS)/final: $(FLOW_DIR)/eco.odb FORCE
 	@$(STAMP) $@ $(call settings,$(FINAL_VARS)) "OPENROAD=$$(openroad -version)" \
-	  -- $(FLOW_DIR)/route.odb flow/final/final.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(RCX_RULES)
+	  -- $(FLOW_DIR)/eco.odb flow/final/final.tcl flow/route/extract.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
 
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(OPENROAD) -log $(LOGS)/final.log flow/final/final.tcl
@@ -254,3 +270,15 @@ xcheck-noreset:
 	@mkdir -p $(GATE_DIR)
 	$(PYTHON) flow/check/xcheck.py --netlist $(GATE_NETLIST) --out $(GATE_DIR)/xcheck_noreset \
 	  --plusarg +no_reset --expect-fail cpl_ready | tee $(GATE_DIR)/xcheck_noreset.rpt
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the measurements of the final
+# database, the gate-level checks on its netlist, and the sign-off command
+# over the whole design. RECORD=--record renews runs/signoff.csv.
+RECORD ?=
+
+.PHONY: signoff
+signoff: $(FLOW_DIR)/final.gds
+	$(MAKE) measure MEASURE_STAGE=final
+	$(MAKE) gate-checks
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR) $(RECORD) --out build/signoff/$(DESIGN)

@@ -82,14 +82,28 @@ GRT_CLOCK_LAYERS          := Metal2-Metal5
 GRT_ADJUSTMENTS           := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 GRT_CONGESTION_ITERATIONS := 50
 GRT_ANTENNA_ITERATIONS    := 5
+# Electrical repair at global route aims this many percent under the limits.
+GRT_SLEW_MARGIN           := 30
+GRT_CAP_MARGIN            := 20
 FILL_CELLS                := sg13g2_fill_1 sg13g2_fill_2
 DRT_END_ITER              := 30
 DRT_REPAIR_ROUNDS         := 2
 
+# REPAIR ON THE ROUTED DATABASE
+# Slew, capacitance, setup and hold on extracted parasitics, with margins,
+# then every signal net is routed again; one pass for each setup margin in
+# ns. Extraction as sign-off does it:
+# the kit's RCX rules and the technology LEF's cut resistances in ohm.
+ECO_SLEW_MARGIN  := 20
+ECO_CAP_MARGIN   := 20
+ECO_SETUP_MARGIN := 0.10 0.40
+ECO_HOLD_MARGIN  := 0.03
+EXTRACT_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CUT_OHMS         := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
+
 # FINAL AND GDS
-# Extraction by the platform's RCX patterns. The GDS merges the kit's
-# standard-cell and SRAM layouts; the SRAMs' empty bit-kit cells are theirs.
-RCX_RULES       := $(PLATFORM)/rcx_patterns.rules
+# The GDS merges the kit's standard-cell and SRAM layouts; the SRAMs' empty
+# bit-kit cells are theirs.
 SC_GDS          := $(PLATFORM)/gds/sg13g2_stdcell.gds
 MACRO_GDS       := $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
 KLAYOUT_LYT     := $(PLATFORM)/sg13g2.lyt

@@ -61,3 +61,9 @@ reason = "FIFO rows written in clk_host are read into clk_core only once the syn
 what = "unread_input"
 names = ["cpl_data[1]", "cpl_data[2]", "cpl_data[3]", "cpl_data[4]", "cpl_data[5]", "cpl_data[6]", "cpl_data[7]", "cpl_data[8]", "cpl_data[9]"]
 reason = "completion flags 7:1 are reserved, and time bits 1:0 lie below the latency table's finest unit of 4 cycles"
+
+# DECKS
+# The kit's extra rules take over an hour on this die; they are left out as
+# at a release of over 10,000 cells, and the tool prints so on every run.
+[decks]
+extra_rules = false

@@ -1,0 +1,57 @@
+source flow/common/views.tcl
+read_db $::env(FLOW_DIR)/place.odb
+read_sdc $::env(SDC_FLOW)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets too: leaf clusters of 8
+# sinks at most, and buffers along the trunks at a bounded distance. No
+# non-default rule: with one, repair_timing after the tree stops on ODB-0445.
+# The SRAMs' clock pins and the clock gates stay on the builder's macro tree,
+# which it balances against the registers. Left to itself, it clusters them
+# across up to 1.6 mm, and the long wires then clocked an SRAM 0.46 ns after
+# the registers' mean at global route; clusters of 150 um held the SRAMs
+# within 0.15 ns. Clock wires are estimated with the platform's correlated
+# clock RC: estimated on Metal4 and Metal5, the tree had more skew.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -apply_ndr none -repair_clock_nets
+
+# CONSTRAINTS WITH THE TREE
+# Sourced again: clocks propagate, and the port budgets count from the
+# registers' mean arrival through at_mean_arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+# ELECTRICAL REPAIR
+repair_design -verbose
+
+# TIMING REPAIR, SLOW AND FAST CORNERS
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SUPPLIES
+# Tree and repair buffers join the grid by the floorplan's connection rules.
+global_connect
+
+write_db $::env(FLOW_DIR)/cts.odb
