@@ -100,6 +100,9 @@ ECO_SETUP_MARGIN := 0.10 0.40
 ECO_HOLD_MARGIN  := 0.03
 EXTRACT_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CUT_OHMS         := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
+# Capacitance scale of each corner's SPEF: sign-off times the slow corner with
+# max RC and the fast one with min RC.
+RC_CORNER_SCALE  := slow 1.12 fast 0.88
 
 # FINAL AND GDS
 # The GDS merges the kit's standard-cell and SRAM layouts; the SRAMs' empty

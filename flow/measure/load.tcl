@@ -37,7 +37,8 @@ source $::env(RC_TCL)
 
 # PARASITICS
 # The tree from placement estimates, global route from its routes, the
-# final database from its extracted SPEF.
+# final database from its extracted SPEF of this corner (max RC at slow, min
+# RC at fast).
 switch $stage {
   cts {
     set parasitics "placement estimate"
@@ -48,7 +49,7 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   final {
-    set spef $::env(FLOW_DIR)/final.spef
+    set spef $::env(FLOW_DIR)/final_$corner.spef
     if {![file exists $spef]} {
       error "measure: no $spef; the final stage extracts it"
     }
