@@ -282,3 +282,8 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) measure MEASURE_STAGE=final
 	$(MAKE) gate-checks
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR) $(RECORD) --out build/signoff/$(DESIGN)
+
+# ROUTED PICTURE
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture_final.log flow/final/picture.tcl

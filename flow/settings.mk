@@ -38,11 +38,12 @@ SDC_FLOW := flow/sdc/flow.sdc
 
 # FLOORPLAN
 # Core area = (macros + standard cells of the scan netlist) / CORE_UTIL, 1.6:1
-# east-west. CORE_AREA_UM2 empty measures the netlist; it becomes a constant
-# at RTL freeze. The margin holds the supply ring.
+# east-west. Frozen with the RTL of 6da1e56: (584,030 + 1,398,289 um2) / 0.56.
+# Empty, the outline stage measures the netlist instead. The margin holds the
+# supply ring.
 CORE_UTIL      := 0.56
 CORE_ASPECT    := 1.6
-CORE_AREA_UM2  ?=
+CORE_AREA_UM2  ?= 3539855
 CORE_MARGIN    := 20
 MACRO_HALO     := 20
 
@@ -96,7 +97,7 @@ DRT_REPAIR_ROUNDS         := 2
 # the kit's RCX rules and the technology LEF's cut resistances in ohm.
 ECO_SLEW_MARGIN  := 20
 ECO_CAP_MARGIN   := 20
-ECO_SETUP_MARGIN := 0.10 0.40
+ECO_SETUP_MARGIN := 0.10 0.20
 ECO_HOLD_MARGIN  := 0.03
 EXTRACT_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CUT_OHMS         := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2

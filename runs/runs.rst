@@ -76,4 +76,24 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - not run
      - 103,412
      - 57.8%
+   * - r4 routed (in r5_route)
+     - 9fa9df9 back end on r4_place
+     - GDS, full sign-off (r4_full)
+     - -1.76 (sign-off)
+     - not recorded
+     - -0.038 (sign-off)
+     - 0
+     - 0 (router)
+     - 110,472
+     - 62.9%
+   * - r5_route
+     - repair on r4's routes, one pass
+     - GDS, full sign-off (r5_full, r5_record)
+     - -1.41 (sign-off)
+     - -115
+     - +0.014 (sign-off)
+     - 0
+     - 2 (M2.b); 19,013 router markers
+     - 110,590
+     - 62.9%
 

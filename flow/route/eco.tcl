@@ -115,6 +115,9 @@ foreach setup_margin $::env(ECO_SETUP_MARGIN) {
 }
 
 # RESULT
+# The database is written before the last extraction, which drops the
+# router's patches (minimum-area fixes) from the wires in memory.
+write_db $::env(FLOW_DIR)/eco.odb
 extract_routed $::env(FLOW_DIR)/eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
@@ -125,5 +128,3 @@ puts $report "Detailed route: $drc DRC violations, $antennas antenna violations 
 puts $report [format "setup WNS %.3f ns at slow_1p08V_125C, hold WNS %.3f ns at fast_1p32V_m40C" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 close $report
-
-write_db $::env(FLOW_DIR)/eco.odb
