@@ -85,3 +85,10 @@ Diagnosis
 - Clocks. One leaf of the register tree beside bank B drives a long wire.
 
 Fixes that followed (commits 2cbac90 and after): the flow writes a SPEF a corner with sign-off's scale and reads it per corner; the repair runs a second pass with a wider setup margin; the database is written before the last extraction.
+
+Files
+-----
+
+``routed_small.png`` (the routed database), ``congestion_grt.rpt`` (global route, after its repair), ``worst_paths.rpt`` (each clock's worst path per mode, corner and check, from ``flow/measure/signoff_paths.sh``), ``drop.rpt`` and ``drop_vdd.png`` (the sign-off IR check's voltages through ``flow/measure/drop_map.py``), ``clocks.rpt``, ``hold_histogram.rpt``, ``utilisation.rpt``, ``transition.rpt`` and ``eco.rpt`` (the flow's own measurements on its unscaled extraction), ``signoff_summary.txt``.
+
+The drop is fed at every TopMetal1 strap, which are the block's supply pins, so it shows the block's own grid and not the chip's bumps; the worst drop is 0.80 mV on VSS and 0.66 mV on VDD.
