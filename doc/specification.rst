@@ -308,7 +308,7 @@ Timing budgets
 Review
 ------
 
-The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r5_route, which took run r4's routed database through one repair pass on extracted parasitics, and sign-off figures are from its full sign-off, run r5_full (repeated as run r5_record), with extracted parasitics, max RC at slow_1p08V_125C and 5% OCV. Gate-level checks are from run r4's final netlist, the routed database before the repair, with the same scan chains. Run r5_full gives SIGNOFF FAIL, so the design is not signed off. The flight ECO has not been run, so every row that rests on it is open.
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r6_route, run r4's routed database taken through two repair passes on extracted parasitics, and sign-off figures from its full sign-off in both modes at every corner, run r6_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r6_route's final netlist. Run r6_full passes 24 checks and fails slack, electrical and clocks, so the design is not signed off. The flight ECO has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -320,52 +320,52 @@ The table holds every requirement that can be checked, every risk that the requi
      - State
    * - clk_core
      - 133.3 MHz (7.5 ns) setup at the slow corner with OCV.
-     - Sign-off timing, run r5_full
-     - open, -1.41 ns worst setup slack, TNS -115 ns and 363 failing endpoints at slow_1p08V_125C with max RC in run r5_full
+     - Sign-off timing, run r6_full
+     - open, -0.91 ns worst setup slack, TNS -23.9 ns and 141 failing endpoints at slow_1p08V_125C with max RC in run r6_full
    * - clk_host
      - 125 MHz (8.0 ns), asynchronous, on the FIFO write side only.
-     - Placed timing, run r4_place, and sign-off timing, run r5_full
-     - met, +2.22 ns worst setup slack at slow_1p08V_125C at placement, and no clk_host path is among the failing setup paths in run r5_full
+     - Placed timing, run r4_place, and sign-off timing, run r6_full
+     - met, +2.22 ns worst setup slack at slow_1p08V_125C at placement, and no clk_host path is among the failing setup paths in run r6_full
    * - Scan shift
      - 25 MHz (40 ns) on both clocks in the shift mode.
-     - Sign-off timing of the shift mode, run r5_full
-     - met, +5.12 ns worst setup slack at slow_1p08V_125C in the shift mode in run r5_full
+     - Sign-off timing of the shift mode, run r6_full
+     - met, +5.12 ns worst setup slack at slow_1p08V_125C in the shift mode in run r6_full
    * - Setup uncertainty
      - 225 ps on every clock.
      - Flow and sign-off constraints, run r4_place
      - met, 0.225 ns is in run r4_place's setup figures
    * - Hold, base
      - Hold met with 40 ps uncertainty at the fast corner.
-     - Sign-off timing, run r5_full
-     - met, +0.014 ns worst hold slack at fast_1p32V_m40C with 40 ps in run r5_full
+     - Sign-off timing, run r6_full
+     - met, no hold endpoint failing at fast_1p32V_m40C with 40 ps in run r6_full
    * - Hold, flight
      - Hold met with 60 ps uncertainty at the fast corner after the ECO.
      - Flight ECO sign-off
-     - open, no ECO yet, with 0 endpoints negative and worst hold slack +0.011 ns at fast_1p32V_m40C and 60 ps in run r5_route (flow extraction)
+     - open, no ECO yet, with 0 endpoints negative and worst hold slack +0.010 ns at fast_1p32V_m40C and 60 ps in run r6_route (flow extraction)
    * - Transition, base
      - At most 1.0 ns on core nets.
-     - Sign-off electrical check, run r5_full
-     - open, 109 pins over 1.0 ns at slow_1p08V_125C with max RC in run r5_full
+     - Sign-off electrical check, run r6_full
+     - open, 37 pins over their slew limit at slow_1p08V_125C with max RC, mostly SRAM data inputs, in run r6_full
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
      - Flight ECO sign-off
-     - open, no ECO yet, with 393 nets over 0.6 ns at slow_1p08V_125C in run r5_route (flow extraction)
+     - open, no ECO yet, with 591 nets over 0.6 ns at slow_1p08V_125C with max RC in run r6_route (flow extraction)
    * - Hold buffers
      - Under 8% of cell area after the ECO.
      - Flight ECO record
      - open, no ECO yet
    * - Input delay
      - Command port 3.2 ns of clk_host and completion port 3.4 ns of clk_core.
-     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r5_full
-     - met, no port path is among the failing setup paths at slow_1p08V_125C with max RC in run r5_full
+     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r6_full
+     - met, no port path is among the failing setup paths at slow_1p08V_125C with max RC in run r6_full
    * - Output delay
      - Dispatch port 3.8 ns of clk_core.
-     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r5_full
-     - met, no port path is among the failing setup paths at slow_1p08V_125C with max RC in run r5_full
+     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r6_full
+     - met, no port path is among the failing setup paths at slow_1p08V_125C with max RC in run r6_full
    * - Modes
      - Functional and scan shift modes, with full scan and clock gating.
-     - Sign-off timing in both modes, run r5_full
-     - open, setup -1.41 ns in the functional mode and +5.12 ns in the shift mode at slow_1p08V_125C with max RC in run r5_full
+     - Sign-off timing in both modes, run r6_full
+     - open, setup -0.91 ns in the functional mode and +5.12 ns in the shift mode at slow_1p08V_125C with max RC in run r6_full
    * - Outline
      - Rectangle of 1.6:1 east-west from a 56% starting utilisation.
      - Floorplan check (``make check-floorplan``), run r4_place
@@ -376,12 +376,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, no signal pin off its planned edge in run r4_place
    * - Layers
      - Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip.
-     - Sign-off routing and grid checks, run r5_full
-     - met, signal wire on Metal2 (1,133,757 um), Metal3 (2,042,847 um), Metal4 (1,131,211 um) and Metal5 (1,589,953 um) and none on TopMetal1 or TopMetal2, with the grid check and the routing check's 'inside' and top-layer items passing in run r5_full
+     - Sign-off routing and grid checks, run r6_full
+     - met, signal wire on Metal2 (1,135,591 um), Metal3 (2,052,671 um), Metal4 (1,129,699 um) and Metal5 (1,581,103 um) and none on TopMetal1 or TopMetal2, with the grid check and the routing check's 'inside' and top-layer items passing in run r6_full
    * - IR drop
      - Static drop at most 3% per rail.
-     - Sign-off IR check, run r5_full
-     - met, 0.07% (0.80 mV) static drop against the 3% limit in run r5_full
+     - Sign-off IR check, run r6_full
+     - met, 0.07% (0.80 mV) static drop against the 3% limit in run r6_full
    * - Admission rate
      - One admission every 2 cycles, sustained.
      - Bench run ``workload`` (``admit_interval``)
@@ -396,16 +396,16 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, 5 cycles against the limit of 6
    * - Busy-until update
      - The 24-bit compare-select and add completes in one cycle.
-     - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r5_full
-     - met, +0.26 ns on the predictor keys at slow_1p08V_125C at placement, and no predictor key is among the failing setup paths in run r5_full
+     - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r6_full
+     - met, +0.26 ns on the predictor keys at slow_1p08V_125C at placement, and no predictor key is among the failing setup paths in run r6_full
    * - Scan
      - Full scan in eight chains, none mixing clocks, within 10% in length.
-     - Scan report and floorplan check, run r4_place, and ``make gate-checks`` on run r4's final netlist
-     - met, 7 chains of 1,295 to 1,296 flops on clk_core and 1 of 1,174 on clk_host (9.4% spread) in run r4's final netlist
+     - Scan report and floorplan check, run r4_place, and ``make gate-checks`` on run r6_route's final netlist
+     - met, 7 chains of 1,295 to 1,296 flops on clk_core and 1 of 1,174 on clk_host (9.4% spread) in run r6_route's final netlist
    * - Gate-level checks
      - A scan flush passes through every chain, and no control output is unknown after reset.
-     - ``make gate-checks`` on run r4's final netlist
-     - met on run r4's final netlist, with the flush passing on all 8 chains, the four-state reset check passing and both broken variants of each failing
+     - ``make gate-checks`` on run r6_route's final netlist
+     - met on run r6_route's final netlist, with the flush passing on all 8 chains, the four-state reset check passing and both broken variants of each failing
    * - ECO limits
      - Under 3% of instances added or resized, no cell moved over 20 um, setup non-negative at the slow corner.
      - Flight ECO record
@@ -416,12 +416,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - open, no ECO yet
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
-     - Run r5_route
-     - miss, 110,590 cells without fillers after routing in run r5_route at N_DIES = 24, the lowest value allowed
+     - Run r6_route
+     - miss, 110,660 cells without fillers after routing in run r6_route at N_DIES = 24, the lowest value allowed
    * - Size check
      - The sign-off size check compares the synthesised logic cells with its own bar.
-     - Sign-off check ``size``, run r5_full
-     - met, 89,017 logic cells and 97,782 synthesised cells in run r5_full
+     - Sign-off check ``size``, run r6_full
+     - met, 89,017 logic cells and 97,782 synthesised cells in run r6_full
    * - Bench
      - The self-checking testbench passes on the RTL.
      - Sign-off check ``bench``
@@ -440,52 +440,52 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, 30 of 30 and 19 of 20 in control logic caught, the survivor being ``u_refill.copy1_ok`` stuck at 1 in the next-pointer copy select, which no port can corrupt
    * - Gate-level bench
      - The bench passes on the synthesised and final netlists.
-     - Sign-off check ``gatesim``, run r5_full
-     - met, every bench run passes on the synthesised and final netlists in run r5_full
+     - Sign-off check ``gatesim``, run r6_full
+     - met, every bench run passes on the synthesised and final netlists in run r6_full
    * - Equivalence
      - The final netlist is proved equal to the synthesised netlist and the RTL.
-     - Sign-off checks ``equiv`` and ``rtl``, run r5_full
-     - met, both checks pass on the final netlist in run r5_full
+     - Sign-off checks ``equiv`` and ``rtl``, run r6_full
+     - met, both checks pass on the final netlist in run r6_full
    * - Crossings
      - Every crossing has a listed scheme, and the netlist has no structural fault.
-     - Sign-off checks ``crossings`` and ``structure``, run r5_full
-     - met, both checks pass on the final netlist in run r5_full
+     - Sign-off checks ``crossings`` and ``structure``, run r6_full
+     - met, both checks pass on the final netlist in run r6_full
    * - Clock tree
      - Clocks are propagated through a built tree.
-     - Sign-off check ``clocks``, run r5_full
-     - open, one register clock pin, u_bank_b.word_q[102], at 230 ps slew at typ_1p20V_25C against 150 ps, with clock skew 0.366 ns and latency 2.83 ns at slow_1p08V_125C in run r5_full
+     - Sign-off check ``clocks``, run r6_full
+     - open, one register clock pin, u_bank_b.word_q[102], at 235 ps slew at typ_1p20V_25C against 150 ps, with clock skew 0.361 ns over the clk_core registers at slow_1p08V_125C in run r6_full
    * - Routing
      - Every net routed with no open, short or antenna violation.
-     - Sign-off checks ``routing`` and ``antenna``, run r5_full
-     - open, 15,678 Metal2, 2,443 Metal3 and 887 Metal4 minimum-area markers and 5 Metal2 spacing markers, with the antenna check passing, in run r5_full
+     - Sign-off checks ``routing`` and ``antenna``, run r6_full
+     - met, no router marker and no antenna violation in run r6_full
    * - Extracted timing
      - Setup and hold in both modes at both corners with extracted parasitics and 5% OCV.
-     - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r5_full
-     - open, setup -1.41 ns at slow_1p08V_125C with max RC and +2.50 ns at fast_1p32V_m40C, shift-mode setup +5.12 ns at slow_1p08V_125C and hold +0.014 ns at fast_1p32V_m40C in run r5_full
+     - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r6_full
+     - open, setup -0.91 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r6_full
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
-     - Sign-off checks ``drc`` and ``lvs``, run r5_full
-     - open, 2 M2.b markers with the kit deck and LVS clean in run r5_full
+     - Sign-off checks ``drc`` and ``lvs``, run r6_full
+     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in run r6_full
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff``, run r5_full
-     - open, SIGNOFF FAIL on slack, electrical, clocks, routing and drc in run r5_full, and no ECO yet for the flight revision
+     - ``make signoff``, run r6_full
+     - open, 24 checks pass and slack, electrical and clocks fail, each on the pending list, in run r6_full, and no ECO yet for the flight revision
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
-     - Placed timing of the selection, run r4_place, and sign-off timing, run r5_full
-     - met, the final stage is not among the failing setup endpoints at slow_1p08V_125C with max RC in run r5_full
+     - Placed timing of the selection, run r4_place, and sign-off timing, run r6_full
+     - met, the final stage is not among the failing setup endpoints at slow_1p08V_125C with max RC in run r6_full
    * - Risk, fan-out
      - The timestamp and the class targets fan out to every predictor.
-     - Placed timing of the predictor keys, run r4_place, and sign-off timing, run r5_full
-     - met, +0.26 ns at slow_1p08V_125C at placement, and no predictor key is among the failing setup paths in run r5_full
+     - Placed timing of the predictor keys, run r4_place, and sign-off timing, run r6_full
+     - met, +0.26 ns at slow_1p08V_125C at placement, and no predictor key is among the failing setup paths in run r6_full
    * - Risk, refill
      - The head-refill path runs from the macros across the block to the array.
-     - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r5_full
-     - open, the refill choice holds the worst setup path, -1.41 ns from u_admit.adm_hot to u_refill.start_tag at slow_1p08V_125C with max RC in run r5_full
+     - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r6_full
+     - open, the refill choice holds the worst setup path, -0.91 ns from u_admit.adm_hot to u_refill.start_tag at slow_1p08V_125C with max RC in run r6_full
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
-     - Utilisation report, run r5_route, flight ECO record
-     - open, no ECO yet, with 62.9% utilisation after routing in run r5_route
+     - Utilisation report, run r6_route, flight ECO record
+     - open, no ECO yet, with 63.0% utilisation after routing in run r6_route
    * - DR-1
      - Ingress and refill race on one die.
      - Bench run ``race``
@@ -504,8 +504,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, passes on the RTL of 6da1e56
    * - DR-5
      - The die just admitted cannot win the next slot.
-     - Bench run ``one_die``, placed timing of the selection, run r4_place, and sign-off timing, run r5_full
-     - met, the selection's final stage is not among the failing setup endpoints at slow_1p08V_125C with max RC in run r5_full
+     - Bench run ``one_die``, placed timing of the selection, run r4_place, and sign-off timing, run r6_full
+     - met, the selection's final stage is not among the failing setup endpoints at slow_1p08V_125C with max RC in run r6_full
    * - DR-6
      - The single-die refill rate was overstated.
      - Bench run ``one_die`` (``one_die_interval``)
@@ -520,12 +520,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, both pass on the RTL of 6da1e56
    * - DR-9
      - The core was sized at 69% utilisation.
-     - Utilisation report and global route, run r5_route
-     - met, 62.9% utilisation after routing and global-route overflow 0 (Metal2 56.5%, Metal3 57.6%) in run r5_route
+     - Utilisation report and global route, run r6_route
+     - met, 63.0% utilisation after routing in run r6_route and global-route overflow 0 (Metal2 56.5%, Metal3 57.6%)
    * - DR-10
      - Bank B faced a channel with no rows.
-     - Placed timing of bank B's reads, run r4_place, and sign-off timing and electrical check, run r5_full
-     - met, bank B's read path is not among the failing setup paths at slow_1p08V_125C with max RC in run r5_full, and the pins over their capacitance limit are the latency table's port A outputs
+     - Placed timing of bank B's reads, run r4_place, and sign-off timing and electrical check, run r6_full
+     - met, bank B's read path is not among the failing setup paths at slow_1p08V_125C with max RC in run r6_full, and no pin is over its capacitance limit
    * - SR-1
      - An admission hid the other dies of its group for one slot.
      - Bench run ``order``
@@ -536,8 +536,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, both pass on the RTL of 6da1e56
    * - SR-3
      - A registered ``dsp_ready`` cannot tell whether the word on the port moved.
-     - Bench run ``backpressure``, placed port timing, run r4_place, and sign-off timing, run r5_full
-     - met, ``dsp_ready`` to the dispatch queue is not among the failing setup paths at slow_1p08V_125C with max RC in run r5_full
+     - Bench run ``backpressure``, placed port timing, run r4_place, and sign-off timing, run r6_full
+     - met, ``dsp_ready`` to the dispatch queue is not among the failing setup paths at slow_1p08V_125C with max RC in run r6_full
    * - SR-4
      - The correction subtracted the table's current p.
      - Model test, bench run ``order``

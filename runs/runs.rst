@@ -96,4 +96,14 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 2 (M2.b); 19,013 router markers
      - 110,590
      - 62.9%
+   * - r6_route
+     - f6091e2, second repair pass on r5
+     - GDS, full sign-off (r6_full, recorded)
+     - -0.91 (sign-off)
+     - -23.9
+     - +0.030 (flow extraction)
+     - 0
+     - 0
+     - 110,660
+     - 63.0%
 
