@@ -17,7 +17,10 @@ LIB_SLOW        := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_FAST        := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-RC_TCL          := $(PLATFORM)/setRC.tcl
+
+# Wire parasitics before extraction: fitted to sign-off's extraction, each
+# corner's capacitance scaled as sign-off scales it (see flow/common/rc.tcl).
+RC_TCL := flow/common/rc.tcl
 
 # Cells the tools never pick: clock gates and the hold cell (the RTL
 # instantiates its own gate), the flop drive the kit sets aside, and pads.
@@ -70,6 +73,8 @@ CTS_CLUSTER_SIZE           := 8
 CTS_CLUSTER_DIAMETER       := 60
 CTS_MACRO_CLUSTER_DIAMETER := 150
 CTS_BUF_DISTANCE           := 100
+# A register left on a trunk net gets a buffer of its own (flow/cts/trunk_sinks.tcl).
+CTS_TRUNK_SINK_BUFFER      := sg13g2_buf_4
 
 # ROUTING
 # Signals and clocks on Metal2 to Metal5. Global-route reductions of 0.65 on

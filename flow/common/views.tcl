@@ -8,6 +8,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 define_corners slow fast
+set ::rc_corners {slow fast}
 read_liberty -corner slow $::env(LIB_SLOW)
 foreach lib $::env(MACRO_LIBS_SLOW) {
   read_liberty -corner slow $lib

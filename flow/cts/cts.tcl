@@ -1,4 +1,5 @@
 source flow/common/views.tcl
+source flow/cts/trunk_sinks.tcl
 read_db $::env(FLOW_DIR)/place.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(RC_TCL)
@@ -21,6 +22,10 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr none -repair_clock_nets
+
+# REGISTERS ON TRUNK NETS
+# Each gets a leaf buffer of its own (flow/cts/trunk_sinks.tcl).
+isolate_trunk_sinks $::env(CTS_TRUNK_SINK_BUFFER)
 
 # CONSTRAINTS WITH THE TREE
 # Sourced again: clocks propagate, and the port budgets count from the
