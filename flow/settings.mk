@@ -97,12 +97,17 @@ DRT_REPAIR_ROUNDS         := 2
 
 # REPAIR ON THE ROUTED DATABASE
 # Slew, capacitance, setup and hold on extracted parasitics, with margins,
-# then every signal net is routed again; one pass for each setup margin in
+# then the nets of added, resized or moved cells are routed again (changed;
+# 'all' routes every signal net again); one pass for each setup margin in
 # ns. Extraction as sign-off does it:
 # the kit's RCX rules and the technology LEF's cut resistances in ohm.
+ECO_REROUTE      := changed
 ECO_SLEW_MARGIN  := 20
 ECO_CAP_MARGIN   := 20
-ECO_SETUP_MARGIN := 0.10 0.20
+# The repair read a changed path up to 0.13 ns better than the extraction
+# after its reroute did (trial on run r7's routed database), hence margins
+# above that.
+ECO_SETUP_MARGIN := 0.15 0.25
 ECO_HOLD_MARGIN  := 0.03
 EXTRACT_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CUT_OHMS         := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2

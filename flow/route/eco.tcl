@@ -1,5 +1,6 @@
 source flow/common/views.tcl
 source flow/route/extract.tcl
+source flow/route/eco_nets.tcl
 read_db $::env(FLOW_DIR)/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
@@ -20,34 +21,36 @@ proc drc_count {file} {
   return $count
 }
 
-# Each cell's master and place, to find what the repairs changed.
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-
 # ONE PASS
 # Extract, repair, route every signal net again, mend antennas. A pass
 # leaves its counts in globals for the report; its setup margin is its own.
 proc eco_pass {pass setup_margin} {
-  global before after touched drc antennas round reports
+  global before after touched rerouted drc antennas round reports
+  # FILLERS
+  # Out first, so that new and larger cells find sites: taken out after the
+  # estimate below, their removal left the estimator inconsistent (EST-0104).
+  remove_fillers
+
   # EXTRACTED PARASITICS
-  # The routed wires as sign-off extracts them. The platform's estimates take
-  # 2 ohm a via cut where the technology LEF has 20, and long routes through
-  # many cuts came out up to 1.8 ns slower than the global route predicted.
-  extract_routed $::env(FLOW_DIR)/eco_pass${pass}.spef
+  # The resizer estimates each net that it adds or changes by the source of
+  # the last estimate_parasitics. With only a SPEF read it gave them none:
+  # in a trial on run r7's routed database it drove 0.21 pF from a new
+  # sg13g2_buf_1 (1.3 ns) and read +0.11 ns where the extraction after the
+  # reroute read -0.44 ns. The placement estimate (flow/common/rc.tcl) comes
+  # first, so that new nets get the fitted Steiner estimate; the routed wires
+  # as sign-off extracts them then replace it on every routed net. The
+  # extraction runs in a process of its own, so that the wires here keep the
+  # router's patches.
+  estimate_parasitics -placement
+  extract_apart $::env(FLOW_DIR)/eco_pass${pass}.spef
   report_worst_slack -max
   report_worst_slack -min
   report_tns
 
   # REPAIRS ON THE ROUTED DATABASE
-  # Transition and capacitance with margins, then setup and hold. The fillers
-  # come out so that new and larger cells find sites.
-  remove_fillers
-  set before [cell_states]
+  # Transition and capacitance with margins, then setup and hold.
+  set before [eco_cell_states]
+  set pins_before [eco_net_pins]
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -56,27 +59,23 @@ proc eco_pass {pass setup_margin} {
   check_placement -verbose
 
   # REROUTE
-  # Every signal net is routed again on the global route's guides: routed
-  # incrementally, the router stopped on diagonal segments that the repairs
-  # left on nets beside the changed cells.
-  set after [cell_states]
-  set block [ord::get_db_block]
-  set touched 0
-  dict for {name state} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-      incr touched
-    }
+  # ECO_REROUTE = changed: only the nets of added, resized or moved cells and
+  # the nets whose pins changed lose their wires (flow/route/eco_nets.tcl).
+  # ECO_REROUTE = all: every signal net is routed again.
+  set after [eco_cell_states]
+  set changed_cells [eco_changed_cells $before $after]
+  set touched [llength $changed_cells]
+  set added [expr {[dict size $after] - [dict size $before]}]
+  if {$::env(ECO_REROUTE) eq "changed"} {
+    set nets [eco_changed_nets $pins_before [eco_net_pins] $changed_cells]
+    set rerouted [eco_destroy_wires $nets]
+    puts "eco pass $pass: $added cells added, $touched cells added, resized or moved; [llength $nets] nets changed, $rerouted wires removed"
+  } elseif {$::env(ECO_REROUTE) eq "all"} {
+    set rerouted [eco_destroy_all_wires]
+    puts "eco pass $pass: $added cells added, $touched cells added, resized or moved; every signal net ($rerouted wires) routed again"
+  } else {
+    error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', neither changed nor all"
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco pass $pass: [expr {[dict size $after] - [dict size $before]}] cells added, $touched cells added, resized or moved"
   global_route -end_incremental
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
@@ -84,7 +83,18 @@ proc eco_pass {pass setup_margin} {
 
   set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
   set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
-  detailed_route {*}$route_args
+  # The router refuses a database with a wire that it cannot read back
+  # (DRT-1010) before it changes anything; every signal net is then routed
+  # again, and the report says so.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {$::env(ECO_REROUTE) ne "changed"} {
+      error $message
+    }
+    set rerouted [eco_destroy_all_wires]
+    puts "eco pass $pass: the router stopped on the kept wires ($message); every signal net ($rerouted wires) routed again"
+    set ::eco_fallback 1
+    detailed_route {*}$route_args
+  }
   set drc [drc_count $reports/eco_drc.rpt]
   set antennas [check_antennas -report_file $reports/antennas_eco.rpt]
   puts "eco pass $pass route: $drc DRC violations, $antennas antenna violations"
@@ -109,6 +119,7 @@ proc eco_pass {pass setup_margin} {
 # A full reroute moves slack by up to 1 ns either way, so a later pass with
 # a wider setup margin repairs what the first reroute left.
 set pass 0
+set eco_fallback 0
 foreach setup_margin $::env(ECO_SETUP_MARGIN) {
   incr pass
   eco_pass $pass $setup_margin
@@ -123,7 +134,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 set report [open $reports/eco.rpt w]
-puts $report "Repair on extracted parasitics, $pass passes, setup margins $::env(ECO_SETUP_MARGIN) ns: the last added [expr {[dict size $after] - [dict size $before]}] cells and added, resized or moved $touched; every signal net routed again"
+puts $report "Repair on extracted parasitics, $pass passes, setup margins $::env(ECO_SETUP_MARGIN) ns, reroute $::env(ECO_REROUTE): the last added [expr {[dict size $after] - [dict size $before]}] cells, added, resized or moved $touched and removed $rerouted wires[expr {$eco_fallback ? "; the router stopped on kept wires at least once and routed every signal net again" : ""}]"
 puts $report "Detailed route: $drc DRC violations, $antennas antenna violations after $round repair rounds"
 puts $report [format "setup WNS %.3f ns at slow_1p08V_125C, hold WNS %.3f ns at fast_1p32V_m40C" \
   [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -2,7 +2,12 @@
 # LEF's resistance of each cut. The slow corner reads the capacitance scaled
 # up and the fast corner scaled down (max and min RC), as sign-off reads
 # them: one SPEF a corner, differing only in its capacitance unit.
-proc extract_routed {spef} {
+
+# Extracts the routed database in memory into SPEF and writes one copy a
+# corner. Extraction drops the router's patches (minimum-area fixes) from
+# the wires in memory: a session that routes again afterwards extracts in a
+# process of its own (extract_apart).
+proc extract_spef {spef} {
   set tech [ord::get_db_tech]
   foreach {layer ohms} $::env(CUT_OHMS) {
     [$tech findLayer $layer] setResistance $ohms
@@ -30,6 +35,31 @@ proc extract_routed {spef} {
     if {$header} {
       error "extraction: no *C_UNIT 1 PF line in $spef"
     }
-    read_spef -corner $corner $corner_spef
   }
+}
+
+# Reads each corner's copy of an extraction.
+proc read_corner_spefs {spef} {
+  foreach {corner scale} $::env(RC_CORNER_SCALE) {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
+
+# Extracts the database in memory and reads the result.
+proc extract_routed {spef} {
+  extract_spef $spef
+  read_corner_spefs $spef
+}
+
+# Extracts the database in memory in a process of its own, through a copy
+# written beside the SPEF, so that the wires here keep their patches; then
+# reads the result.
+proc extract_apart {spef} {
+  set copy [file rootname $spef].odb
+  write_db $copy
+  set log [file rootname $spef].log
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $log flow/route/extract_db.tcl >@ stdout 2>@ stderr
+  file delete $copy
+  read_corner_spefs $spef
 }
