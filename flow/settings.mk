@@ -105,9 +105,10 @@ ECO_REROUTE      := changed
 ECO_SLEW_MARGIN  := 20
 ECO_CAP_MARGIN   := 20
 # The repair read a changed path up to 0.13 ns better than the extraction
-# after its reroute did (trial on run r7's routed database), hence margins
-# above that.
-ECO_SETUP_MARGIN := 0.15 0.25
+# after its reroute did (trial on run r7's routed database), hence a margin
+# above that. One pass: a second pass on the rerouted database stopped in
+# setup repair on GRT-0703 (run r8, first attempt).
+ECO_SETUP_MARGIN := 0.15
 ECO_HOLD_MARGIN  := 0.03
 EXTRACT_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CUT_OHMS         := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
