@@ -308,7 +308,7 @@ Timing budgets
 Review
 ------
 
-The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r6_route, run r4's routed database taken through two repair passes on extracted parasitics, and sign-off figures from its full sign-off in both modes at every corner, run r6_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r6_route's final netlist. Run r6_full passes 24 checks and fails slack, electrical and clocks, so the design is not signed off. The flight ECO has not been run.
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r8_route (run r7's clean build through detailed route, then one repair pass that reroutes only what it changed), and sign-off figures from its full sign-off in both modes at every corner, run r8_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r8_route's final netlist. Run r8_full passes 27 checks and leaves slack open, so the design is not signed off. Rows below that name run r6 and are not rewritten here hold r6's figures. The flight ECO has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +320,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - State
    * - clk_core
      - 133.3 MHz (7.5 ns) setup at the slow corner with OCV.
-     - Sign-off timing, run r6_full
-     - open, -0.91 ns worst setup slack, TNS -23.9 ns and 141 failing endpoints at slow_1p08V_125C with max RC in run r6_full
+     - Sign-off timing, run r8_full
+     - open, -0.022 ns worst setup slack, TNS -0.022 ns and 2 failing endpoints at slow_1p08V_125C with max RC in run r8_full
    * - clk_host
      - 125 MHz (8.0 ns), asynchronous, on the FIFO write side only.
      - Placed timing, run r4_place, and sign-off timing, run r6_full
@@ -341,15 +341,15 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Hold, flight
      - Hold met with 60 ps uncertainty at the fast corner after the ECO.
      - Flight ECO sign-off
-     - open, no ECO yet, with 0 endpoints negative and worst hold slack +0.010 ns at fast_1p32V_m40C and 60 ps in run r6_route (flow extraction)
+     - open, no ECO yet, with 1 endpoint negative and worst hold slack -0.003 ns at fast_1p32V_m40C and 60 ps in run r8_route (flow extraction)
    * - Transition, base
      - At most 1.0 ns on core nets.
-     - Sign-off electrical check, run r6_full
-     - open, 37 pins over their slew limit at slow_1p08V_125C with max RC, mostly SRAM data inputs, in run r6_full
+     - Sign-off electrical check, run r8_full
+     - met, no pin over its slew, capacitance or fanout limit in run r8_full
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
      - Flight ECO sign-off
-     - open, no ECO yet, with 591 nets over 0.6 ns at slow_1p08V_125C with max RC in run r6_route (flow extraction)
+     - open, no ECO yet, with 344 nets over 0.6 ns at slow_1p08V_125C with max RC in run r8_route (flow extraction)
    * - Hold buffers
      - Under 8% of cell area after the ECO.
      - Flight ECO record
@@ -381,7 +381,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - IR drop
      - Static drop at most 3% per rail.
      - Sign-off IR check, run r6_full
-     - met, 0.07% (0.80 mV) static drop against the 3% limit in run r6_full
+     - met, 0.06% (0.71 mV) static drop against the 3% limit in run r8_full
    * - Admission rate
      - One admission every 2 cycles, sustained.
      - Bench run ``workload`` (``admit_interval``)
@@ -417,7 +417,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
      - Run r6_route
-     - miss, 110,660 cells without fillers after routing in run r6_route at N_DIES = 24, the lowest value allowed
+     - miss, 111,167 cells without fillers after routing in run r8_route at N_DIES = 24, the lowest value allowed
    * - Size check
      - The sign-off size check compares the synthesised logic cells with its own bar.
      - Sign-off check ``size``, run r6_full
@@ -452,8 +452,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, both checks pass on the final netlist in run r6_full
    * - Clock tree
      - Clocks are propagated through a built tree.
-     - Sign-off check ``clocks``, run r6_full
-     - open, one register clock pin, u_bank_b.word_q[102], at 235 ps slew at typ_1p20V_25C against 150 ps, with clock skew 0.361 ns over the clk_core registers at slow_1p08V_125C in run r6_full
+     - Sign-off check ``clocks``, run r8_full
+     - met, every clock pin under 150 ps at typ_1p20V_25C, with clock skew 0.389 ns over the clk_core registers at slow_1p08V_125C (flow extraction, run r8_route)
    * - Routing
      - Every net routed with no open, short or antenna violation.
      - Sign-off checks ``routing`` and ``antenna``, run r6_full
@@ -461,15 +461,15 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Extracted timing
      - Setup and hold in both modes at both corners with extracted parasitics and 5% OCV.
      - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r6_full
-     - open, setup -0.91 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r6_full
+     - open, setup -0.022 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r8_full
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
      - Sign-off checks ``drc`` and ``lvs``, run r6_full
      - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in run r6_full
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff``, run r6_full
-     - open, 24 checks pass and slack, electrical and clocks fail, each on the pending list, in run r6_full, and no ECO yet for the flight revision
+     - ``make signoff``, runs r7 and r8_full
+     - open, 27 checks pass and slack is open on the pending list in run r8_full, and no ECO yet for the flight revision
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
      - Placed timing of the selection, run r4_place, and sign-off timing, run r6_full
@@ -481,11 +481,11 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Risk, refill
      - The head-refill path runs from the macros across the block to the array.
      - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r6_full
-     - open, the refill choice holds the worst setup path, -0.91 ns from u_admit.adm_hot to u_refill.start_tag at slow_1p08V_125C with max RC in run r6_full
+     - open, the refill choice holds the worst setup path, -0.022 ns from u_refill.count to u_refill.start_tag at slow_1p08V_125C with max RC in run r8_full
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
      - Utilisation report, run r6_route, flight ECO record
-     - open, no ECO yet, with 63.0% utilisation after routing in run r6_route
+     - open, no ECO yet, with 63.3% utilisation after routing in run r8_route
    * - DR-1
      - Ingress and refill race on one die.
      - Bench run ``race``
@@ -504,8 +504,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, passes on the RTL of 6da1e56
    * - DR-5
      - The die just admitted cannot win the next slot.
-     - Bench run ``one_die``, placed timing of the selection, run r4_place, and sign-off timing, run r6_full
-     - met, the selection's final stage is not among the failing setup endpoints at slow_1p08V_125C with max RC in run r6_full
+     - Bench run ``one_die``, placed timing of the selection, run r7, and sign-off timing, run r8_full
+     - met, the selection's final stage is not among the failing setup endpoints at slow_1p08V_125C with max RC in run r8_full (the two that fail are refill endpoints)
    * - DR-6
      - The single-die refill rate was overstated.
      - Bench run ``one_die`` (``one_die_interval``)
@@ -520,12 +520,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, both pass on the RTL of 6da1e56
    * - DR-9
      - The core was sized at 69% utilisation.
-     - Utilisation report and global route, run r6_route
-     - met, 63.0% utilisation after routing in run r6_route and global-route overflow 0 (Metal2 56.5%, Metal3 57.6%)
+     - Utilisation report and global route, runs r7 and r8_route
+     - met, 63.3% utilisation after routing in run r8_route and global-route overflow 0 (Metal2 56.9%, Metal3 57.7%, run r7)
    * - DR-10
      - Bank B faced a channel with no rows.
-     - Placed timing of bank B's reads, run r4_place, and sign-off timing and electrical check, run r6_full
-     - met, bank B's read path is not among the failing setup paths at slow_1p08V_125C with max RC in run r6_full, and no pin is over its capacitance limit
+     - Placed timing of bank B's reads, run r7, and sign-off timing and electrical check, run r8_full
+     - met, bank B's read path is not among the failing setup paths at slow_1p08V_125C with max RC in run r8_full, and no pin is over its slew or capacitance limit
    * - SR-1
      - An admission hid the other dies of its group for one slot.
      - Bench run ``order``

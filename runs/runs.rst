@@ -107,3 +107,23 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 110,660
      - 63.0%
 
+   * - r7_route
+     - 15cdaec, clean make signoff (estimates fitted to the extraction, trunk-sink buffers)
+     - GDS, full sign-off (r7_full, recorded then)
+     - -0.20 (sign-off); +0.06 at placement
+     - -1.67
+     - +0.027 (flow extraction)
+     - 0
+     - 0
+     - 111,185
+     - 63.3%
+   * - r8_route
+     - f076b1f, r7's build through detailed route, then the repair that reroutes only what it changed
+     - GDS, full sign-off (r8_full, recorded)
+     - -0.022 (sign-off)
+     - -0.022
+     - +0.017 (flow extraction)
+     - 0
+     - 0
+     - 111,167
+     - 63.3%
