@@ -71,7 +71,7 @@ The project needs OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KL
 
 ## Commands
 
-- `bash .ci/run` is the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
+- `bash .ci/run` is the test command (passed at f076b1f from a clean clone with an empty HOME: 6 passed, 0 failed; later commits change only records, documents and the pending list): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
 - `make signoff THREADS=8` rebuilds everything in `build/flow` from a clean checkout (synthesis, floorplan, placement, clock tree, routing, the repair on extracted parasitics, final database and GDS), measures the final database, runs the gate-level checks on its netlist and runs the sign-off command; `RECORD=--record` renews `runs/signoff.csv`. Each stage is redone only when the content of its inputs changes (`flow/stamp.py`).
 - `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` stop at a stage; `make measure MEASURE_STAGE=cts|grt|final` writes the own measurements; `make gate-checks` runs the scan flush and the four-state reset check, each with the broken copies that must fail.
 - `make check-floorplan` holds the placed design to the floorplan and scan targets.
