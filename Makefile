@@ -170,16 +170,37 @@ eco: $(FLOW_DIR)/eco.odb
 
 $(STAMPS)/eco: $(FLOW_DIR)/route.odb FORCE
 	@$(STAMP) $@ $(call settings,$(ECO_VARS)) "OPENROAD=$$(openroad -version)" \
-	  -- $(FLOW_DIR)/route.odb flow/route/eco.tcl flow/route/eco_nets.tcl flow/route/extract.tcl flow/route/extract_db.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
+	  -- $(FLOW_DIR)/route.odb flow/route/eco.tcl flow/route/eco_nets.tcl flow/route/eco_route.tcl flow/route/extract.tcl flow/route/extract_db.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
 
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco
 	$(OPENROAD) -log $(LOGS)/eco.log flow/route/eco.tcl
+
+# USEFUL SKEW ON THE ROUTED DATABASE
+SKEW_VARS := DONT_USE SDC_FLOW SKEW_SETUP_TARGET SKEW_HOLD_RESERVE SKEW_BUFFER SKEW_MAX_DEPTH ECO_REROUTE \
+  EXTRACT_RULES CUT_OHMS RC_CORNER_SCALE FILL_CELLS ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
+  DRT_END_ITER DRT_REPAIR_ROUNDS
+export SKEW_SETUP_TARGET SKEW_HOLD_RESERVE SKEW_BUFFER SKEW_MAX_DEPTH
+
+.PHONY: skew
+skew: $(FLOW_DIR)/skew.odb
+
+$(STAMPS)/skew: $(FLOW_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $(call settings,$(SKEW_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_after.spef flow/route/skew.tcl flow/route/eco_nets.tcl flow/route/eco_route.tcl \
+	  flow/route/extract.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
+
+$(FLOW_DIR)/skew.odb: $(STAMPS)/skew
+	$(OPENROAD) -log $(LOGS)/skew.log flow/route/skew.tcl
 
 # FINAL AND GDS
 # The whole chain from a clean checkout is 'make final gds measure'.
 # final.odb comes with final.def, final.v, final_pwr.v, final.sdc and
 # final.spef.
+# FINAL_SOURCE is the routed database that the final stage starts from:
+# the flight revision names its ECO's.
+FINAL_SOURCE ?= $(FLOW_DIR)/skew.odb
 FINAL_VARS := SDC_FLOW FILL_CELLS EXTRACT_RULES CUT_OHMS RC_CORNER_SCALE
+export FINAL_SOURCE
 GDS_VARS   := DESIGN GDS_ALLOW_EMPTY
 export SC_GDS MACRO_GDS KLAYOUT_LYT LAYER_MAP GDS_ALLOW_EMPTY
 
@@ -187,9 +208,9 @@ export SC_GDS MACRO_GDS KLAYOUT_LYT LAYER_MAP GDS_ALLOW_EMPTY
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-$(STAMPS)/final: $(FLOW_DIR)/eco.odb FORCE
+$(STAMPS)/final: $(FINAL_SOURCE) FORCE
 	@$(STAMP) $@ $(call settings,$(FINAL_VARS)) "OPENROAD=$$(openroad -version)" \
-	  -- $(FLOW_DIR)/eco.odb flow/final/final.tcl flow/route/extract.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
+	  -- $(FINAL_SOURCE) flow/final/final.tcl flow/route/extract.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
 
 $(FLOW_DIR)/final.odb: $(STAMPS)/final
 	$(OPENROAD) -log $(LOGS)/final.log flow/final/final.tcl
@@ -201,6 +222,22 @@ $(STAMPS)/gds: $(FLOW_DIR)/final.odb FORCE
 
 $(FLOW_DIR)/final.gds: $(STAMPS)/gds
 	$(KLAYOUT_PYTHON) flow/final/gds.py 2>&1 | tee $(LOGS)/gds.log
+
+# HAND-OFF VIEWS
+# Liberty for each corner and the abstract LEF of the final database, beside
+# its GDS, netlists, SPEF and SDC.
+.PHONY: views
+views: $(FLOW_DIR)/views/$(DESIGN).lef
+
+$(STAMPS)/views: $(FLOW_DIR)/final.odb FORCE
+	@$(STAMP) $@ "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/final/views.tcl flow/final/views.sdc \
+	  $(KIT_VIEWS)
+
+$(FLOW_DIR)/views/$(DESIGN).lef: $(STAMPS)/views
+	@mkdir -p $(FLOW_DIR)/views
+	VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/views_fast.log flow/final/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_slow.log flow/final/views.tcl
 
 # MEASUREMENTS
 # Utilisation, clock insertion and skew at each corner, setup and hold
@@ -278,8 +315,13 @@ xcheck-noreset:
 # over the whole design. RECORD=--record renews runs/signoff.csv.
 RECORD ?=
 
-.PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds
+# base-signoff does this for the base revision alone; signoff goes on to
+# the flight revision (flight-signoff, below).
+.PHONY: signoff base-signoff
+signoff: base-signoff
+	$(MAKE) flight-signoff
+
+base-signoff: $(FLOW_DIR)/final.gds views
 	$(MAKE) measure MEASURE_STAGE=final
 	$(MAKE) gate-checks
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR) $(RECORD) --out build/signoff/$(DESIGN)
@@ -288,3 +330,52 @@ signoff: $(FLOW_DIR)/final.gds
 .PHONY: picture
 picture:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture_final.log flow/final/picture.tcl
+
+# FLIGHT REVISION
+# The flight ECO on the base's final database, in a build folder of its
+# own: the ECO stage, then the final stage, GDS, measurements and gate-level
+# checks there with the flight constraints, and the flight sign-off.
+FLIGHT_DIR ?= $(FLOW_DIR)/flight
+FLIGHT_SDC := eco/flight/flow.sdc
+FLIGHT_VARS := DONT_USE FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_HOLD_MARGIN FLIGHT_MAX_MOVE ECO_REROUTE \
+  EXTRACT_RULES CUT_OHMS RC_CORNER_SCALE FILL_CELLS ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
+  DRT_END_ITER DRT_REPAIR_ROUNDS
+export FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_HOLD_MARGIN FLIGHT_MAX_MOVE
+FLIGHT_MAKE := $(MAKE) FLOW_DIR=$(FLIGHT_DIR) FINAL_SOURCE=$(FLIGHT_DIR)/flight.odb SDC_FLOW=$(FLIGHT_SDC)
+
+.PHONY: flight flight-gds flight-signoff
+flight: $(FLIGHT_DIR)/flight.odb
+
+$(FLIGHT_DIR)/stamps/flight: $(FLOW_DIR)/final.odb FORCE
+	@mkdir -p $(FLIGHT_DIR)/stamps $(FLIGHT_DIR)/logs $(FLIGHT_DIR)/reports
+	@$(STAMP) $@ $(call settings,$(FLIGHT_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef $(wildcard eco/flight/*) \
+	  flow/route/eco_nets.tcl flow/route/eco_route.tcl flow/route/extract.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
+
+$(FLIGHT_DIR)/flight.odb: $(FLIGHT_DIR)/stamps/flight
+	FLOW_DIR=$(FLIGHT_DIR) FLIGHT_BASE=$(FLOW_DIR) SDC_FLOW=$(FLIGHT_SDC) \
+	  $(OPENROAD) -log $(FLIGHT_DIR)/logs/flight.log eco/flight/eco.tcl
+
+flight-gds: $(FLIGHT_DIR)/flight.odb
+	$(FLIGHT_MAKE) gds
+
+# The ECO's own targets against the base: added and resized cells, moves,
+# hold-buffer area (eco/flight/targets.py); flight-targets-broken passes only
+# when the check fails on a copy with one cell moved past the limit.
+.PHONY: flight-targets flight-targets-broken
+flight-targets: $(FLIGHT_DIR)/final.odb
+	$(ODB_PY) -log $(FLIGHT_DIR)/logs/flight_targets.log eco/flight/targets.py \
+	  --base $(FLOW_DIR)/final.odb --eco $(FLIGHT_DIR)/final.odb --report $(FLIGHT_DIR)/reports/flight_targets.rpt
+
+flight-targets-broken: $(FLIGHT_DIR)/final.odb
+	$(ODB_PY) -log $(FLIGHT_DIR)/logs/flight_targets_broken.log eco/flight/targets.py \
+	  --base $(FLOW_DIR)/final.odb --eco $(FLIGHT_DIR)/final.odb --report $(FLIGHT_DIR)/reports/flight_targets_broken.rpt \
+	  --move-one 25 --expect-fail moved
+
+flight-signoff: flight-gds
+	$(FLIGHT_MAKE) views
+	$(FLIGHT_MAKE) measure MEASURE_STAGE=final
+	$(FLIGHT_MAKE) gate-checks SCAN_LIST=$(FLOW_DIR)/place/scan_chains.txt
+	$(MAKE) flight-targets flight-targets-broken
+	signoff run signoff/$(DESIGN)_flight.toml -j $(THREADS) -D flow=$(FLIGHT_DIR) -D base=$(FLOW_DIR) $(RECORD) \
+	  --out build/signoff/$(DESIGN)_flight

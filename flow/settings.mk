@@ -116,6 +116,17 @@ CUT_OHMS         := Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.
 # max RC and the fast one with min RC.
 RC_CORNER_SCALE  := slow 1.12 fast 0.88
 
+# USEFUL SKEW ON THE ROUTED DATABASE
+# Register endpoints under the target at the slow corner after the repair
+# are clocked later by buffers in series on their own branch of the leaf,
+# where their fan-out and input hold allow (flow/route/skew.tcl). The hold
+# reserve (fast corner, base uncertainty) covers the flight revision's
+# 20 ps more hold uncertainty with room to spare.
+SKEW_SETUP_TARGET := 0.05
+SKEW_HOLD_RESERVE := 0.10
+SKEW_BUFFER       := sg13g2_buf_2
+SKEW_MAX_DEPTH    := 3
+
 # FINAL AND GDS
 # The GDS merges the kit's standard-cell and SRAM layouts; the SRAMs' empty
 # bit-kit cells are theirs.
@@ -129,3 +140,13 @@ KLAYOUT_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 # MEASUREMENTS
 # The database that 'make measure' reads: cts, grt or final.
 MEASURE_STAGE ?= final
+
+# FLIGHT REVISION
+# The ECO repairs transition to this many percent under 0.6 ns and hold to
+# this margin over 60 ps of uncertainty. A cell of the base moves at most
+# FLIGHT_MAX_MOVE (x and y, um) when it is legalised: 18 um and two rows
+# keep every move within 19.6 um, under the 20 um allowed.
+FLIGHT_SLEW_MARGIN := 10
+FLIGHT_CAP_MARGIN  := 10
+FLIGHT_HOLD_MARGIN := 0.02
+FLIGHT_MAX_MOVE    := 18 7.6

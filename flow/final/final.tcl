@@ -1,6 +1,6 @@
 source flow/common/views.tcl
 source flow/route/extract.tcl
-read_db $::env(FLOW_DIR)/eco.odb
+read_db $::env(FINAL_SOURCE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 source $::env(RC_TCL)

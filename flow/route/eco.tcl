@@ -1,6 +1,7 @@
 source flow/common/views.tcl
 source flow/route/extract.tcl
 source flow/route/eco_nets.tcl
+source flow/route/eco_route.tcl
 read_db $::env(FLOW_DIR)/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
@@ -8,24 +9,10 @@ source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 set reports $::env(FLOW_DIR)/reports
 
-# Violations that the router's DRC report lists.
-proc drc_count {file} {
-  set count 0
-  set data [open $file]
-  while {[gets $data line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $data
-  return $count
-}
-
 # ONE PASS
 # Extract, repair, route every signal net again, mend antennas. A pass
 # leaves its counts in globals for the report; its setup margin is its own.
 proc eco_pass {pass setup_margin} {
-  global before after touched rerouted drc antennas round reports
   # FILLERS
   # Out first, so that new and larger cells find sites: taken out after the
   # estimate below, their removal left the estimator inconsistent (EST-0104).
@@ -59,59 +46,9 @@ proc eco_pass {pass setup_margin} {
   check_placement -verbose
 
   # REROUTE
-  # ECO_REROUTE = changed: only the nets of added, resized or moved cells and
-  # the nets whose pins changed lose their wires (flow/route/eco_nets.tcl).
-  # ECO_REROUTE = all: every signal net is routed again.
-  set after [eco_cell_states]
-  set changed_cells [eco_changed_cells $before $after]
-  set touched [llength $changed_cells]
-  set added [expr {[dict size $after] - [dict size $before]}]
-  if {$::env(ECO_REROUTE) eq "changed"} {
-    set nets [eco_changed_nets $pins_before [eco_net_pins] $changed_cells]
-    set rerouted [eco_destroy_wires $nets]
-    puts "eco pass $pass: $added cells added, $touched cells added, resized or moved; [llength $nets] nets changed, $rerouted wires removed"
-  } elseif {$::env(ECO_REROUTE) eq "all"} {
-    set rerouted [eco_destroy_all_wires]
-    puts "eco pass $pass: $added cells added, $touched cells added, resized or moved; every signal net ($rerouted wires) routed again"
-  } else {
-    error "eco: ECO_REROUTE is '$::env(ECO_REROUTE)', neither changed nor all"
-  }
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
-
-  set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS) -clock $::env(GRT_CLOCK_LAYERS)
-  set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
-  # The router refuses a database with a wire that it cannot read back
-  # (DRT-1010) before it changes anything; every signal net is then routed
-  # again, and the report says so.
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {$::env(ECO_REROUTE) ne "changed"} {
-      error $message
-    }
-    set rerouted [eco_destroy_all_wires]
-    puts "eco pass $pass: the router stopped on the kept wires ($message); every signal net ($rerouted wires) routed again"
+  set ::eco_result [eco_reroute eco $before $pins_before]
+  if {[dict get $::eco_result fallback]} {
     set ::eco_fallback 1
-    detailed_route {*}$route_args
-  }
-  set drc [drc_count $reports/eco_drc.rpt]
-  set antennas [check_antennas -report_file $reports/antennas_eco.rpt]
-  puts "eco pass $pass route: $drc DRC violations, $antennas antenna violations"
-
-  # ANTENNA AND DRC ROUNDS
-  set round 0
-  while {($drc > 0 || $antennas > 0) && $round < $::env(DRT_REPAIR_ROUNDS)} {
-    incr round
-    remove_fillers
-    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-    filler_placement $::env(FILL_CELLS)
-    check_placement -verbose
-    global_connect
-    detailed_route {*}$route_args
-    set drc [drc_count $reports/eco_drc.rpt]
-    set antennas [check_antennas -report_file $reports/antennas_eco.rpt]
-    puts "eco pass $pass route, round $round: $drc DRC violations, $antennas antenna violations"
   }
 }
 
@@ -134,8 +71,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 set report [open $reports/eco.rpt w]
-puts $report "Repair on extracted parasitics, $pass passes, setup margins $::env(ECO_SETUP_MARGIN) ns, reroute $::env(ECO_REROUTE): the last added [expr {[dict size $after] - [dict size $before]}] cells, added, resized or moved $touched and removed $rerouted wires[expr {$eco_fallback ? "; the router stopped on kept wires at least once and routed every signal net again" : ""}]"
-puts $report "Detailed route: $drc DRC violations, $antennas antenna violations after $round repair rounds"
+dict with eco_result {
+  puts $report "Repair on extracted parasitics, $pass passes, setup margins $::env(ECO_SETUP_MARGIN) ns, reroute $::env(ECO_REROUTE): the last added $added cells, added, resized or moved $touched and removed $rerouted wires[expr {$eco_fallback ? "; the router stopped on kept wires at least once and routed every signal net again" : ""}]"
+  puts $report "Detailed route: $drc DRC violations, $antennas antenna violations after $rounds repair rounds"
+}
 puts $report [format "setup WNS %.3f ns at slow_1p08V_125C, hold WNS %.3f ns at fast_1p32V_m40C" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 close $report
