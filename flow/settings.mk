@@ -144,9 +144,15 @@ MEASURE_STAGE ?= final
 # FLIGHT REVISION
 # The ECO repairs transition to this many percent under 0.6 ns and hold to
 # this margin over 60 ps of uncertainty. A cell of the base moves at most
-# FLIGHT_MAX_MOVE (x and y, um) when it is legalised: 18 um and two rows
-# keep every move within 19.6 um, under the 20 um allowed.
+# FLIGHT_MAX_MOVE (x and y, whole um) when it is legalised. The placer takes
+# 8 um as two rows (7.56 um), so every move stays within 19.6 um, under the
+# 20 um allowed.
 FLIGHT_SLEW_MARGIN := 10
 FLIGHT_CAP_MARGIN  := 10
 FLIGHT_HOLD_MARGIN := 0.02
-FLIGHT_MAX_MOVE    := 18 7.6
+FLIGHT_MAX_MOVE    := 18 8
+# Where the rows are too full to legalise a resized cell, the resizes within
+# this radius (um) are undone and their nets buffered, for up to this many
+# rounds (eco/flight/eco.tcl).
+FLIGHT_UNDO_RADIUS := 40
+FLIGHT_UNDO_ROUNDS := 5
