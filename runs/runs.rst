@@ -127,3 +127,13 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 111,167
      - 63.3%
+   * - r9_route
+     - 2595823, r8's build through detailed route, the repair again, then useful skew on two refill registers
+     - GDS, full sign-off (r9_full, recorded), SIGNOFF PASS
+     - +0.070 (sign-off)
+     - 0
+     - +0.017 (sign-off)
+     - 0
+     - 0
+     - 111,169
+     - 63.3%

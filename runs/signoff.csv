@@ -8,16 +8,16 @@ batroun_dau,bench_one_die_burst_interval,2
 batroun_dau,bench_one_die_interval,6
 batroun_dau,bench_saturated_end_ns,71861
 batroun_dau,bench_saturated_start_ns,11801
-batroun_dau,cell_area_um2,1.65554e+06
+batroun_dau,cell_area_um2,1.65556e+06
 batroun_dau,core_area_um2,3.54005e+06
 batroun_dau,die_area_um2,3.70975e+06
 batroun_dau,excepted_endpoints,560
 batroun_dau,exceptions,11
-batroun_dau,hold_slack_ns,0.017019
+batroun_dau,hold_slack_ns,0.017011
 batroun_dau,max_delays_ns,7.5
 batroun_dau,period_ns,7.5
-batroun_dau,power_mw,110.745
-batroun_dau,setup_slack_ns,-0.021969
+batroun_dau,power_mw,110.752
+batroun_dau,setup_slack_ns,0.069861
 batroun_dau,synth_cells,97782
 batroun_dau,timed_endpoints,45502
-batroun_dau,wire_length_um,5.87684e+06
+batroun_dau,wire_length_um,5.87693e+06

@@ -2,66 +2,69 @@
 
 BATROUN-DAU is the die occupancy predictor and dispatch admission unit of a four-channel, radiation-tolerant SSD controller: the controller's only flash scheduler. It holds host commands per NAND die, predicts each die's busy-until time from a latency table that it trains on measured completion times, and admits the command with the least slack against its class latency target, with every late command ahead of all others. It is built in IHP SG13G2 at 133.3 MHz as one flat level with seven SRAM macros.
 
-![Routed design, run r8_route](runs/r8_route/routed_small.png)
+![Routed design, run r9_route](runs/r9_route/routed_small.png)
 
-The routed design of run r8_route (commit f076b1f; synthesis to detailed route from the same build at 15cdaec, whose files for those stages are unchanged): bank B (HT2, HT3) on the north edge, the next-pointer store and latency table below its channel, bank A (HT0, HT1) on the south edge, command pins west, dispatch and completion pins east.
+The routed design of run r9_route (commit 2595823; synthesis to detailed route from the build of run r7 at 15cdaec, whose files for those stages are unchanged): bank B (HT2, HT3) on the north edge, the next-pointer store and latency table below its channel, bank A (HT0, HT1) on the south edge, command pins west, dispatch and completion pins east.
 
 ## State
 
-The design is **not signed off**. The full sign-off of the routed database (run r8_full: `signoff run` in both modes at every corner, recorded in `runs/signoff.csv`) fails on setup by 0.022 ns at two endpoints of the refill's choice at slow_1p08V_125C with max RC; every other check passes or is not applicable, DRC, LVS, slews and clock pins among them. The setup miss is the one row in `signoff/pending`, so the verdict is open. The flight ECO has not been started.
+The base (industrial) revision is **signed off**: `signoff run signoff/batroun_dau.toml` on the routed database of run r9_route, in both modes at every corner, gives SIGNOFF PASS (run r9_full, 28 checks passed, recorded in `runs/signoff.csv`). Setup at slow_1p08V_125C with max RC is met by 0.070 ns and hold at fast_1p32V_m40C by 0.017 ns. `signoff/pending` is empty. The flight revision is open: its ECO and sign-off configuration are written (`eco/flight/`, `signoff/batroun_dau_flight.toml`) and have not yet given a signed-off run.
 
 **RTL freeze** is declared at commit 6da1e56 (RTL as in the current tree). The scan netlist before the clock tree has 1,398,289 um2 of standard cells beside 584,030 um2 of macros, so a 56% starting utilisation gives a core of (584,030 + 1,398,289) / 0.56 = 3,539,855 um2; on the 1.6:1 east-west rectangle, in whole rows and sites, that is 2,376.96 x 1,489.32 um (die 2,417.28 x 1,534.68 um). `CORE_AREA_UM2` holds that figure from now on; the outline stage gives the same outline from it as from the measured netlist (scratch build freeze_chk). Later RTL changes need a reason from a report, a review or a failing test.
 
-**Where the figures come from.** Run r7 is `make signoff THREADS=7 RECORD=--record` in a clean checkout of 15cdaec, synthesis to sign-off (its synthesis netlist came from a clean checkout of 41ba3f5 with the same synthesis inputs; the stage's content stamp matched). Run r8 is the same build folder checked out at f076b1f and `make signoff THREADS=8`: make redid the repair on the routed database and every stage after it, since only their inputs had changed; its sign-off (r8_full) was then run again at cdf294f, the same command, once the pending list named only the setup row. Records: `runs/r7_route/`, `runs/r8_route/`.
+**Where the figures come from.** Run r7 is `make signoff THREADS=7 RECORD=--record` in a clean checkout of 15cdaec, synthesis to sign-off (its synthesis netlist came from a clean checkout of 41ba3f5 with the same synthesis inputs; the stage's content stamp matched). Run r8 is the same build folder at f076b1f with `make signoff THREADS=8`, which redid the repair on the routed database and every stage after it. Run r9 is the same build folder at 2595823: `make gds THREADS=8` redid the repair (same figures as r8) and added the useful-skew stage, and `make base-signoff THREADS=8 RECORD=--record` built the hand-off views, the measurements and the gate-level checks and ran the sign-off (r9_full). Records: `runs/r7_route/`, `runs/r8_route/`, `runs/r9_route/`.
 
 Closed:
 - Specification with its review table, interface note and design-review table (doc/).
 - RTL of every unit at N_DIES = 24; eleven bench runs pass; coverage 99.7% of lines and 98.8% of branches; mutants 30 of 30 and 19 of 20 caught (the survivor, the next-pointer single-copy parity select, is one that no port can corrupt); the reference model's 36 tests pass.
 - Placement meets setup at the slow corner with scan, clock gates, OCV and uncertainty, with wire estimates fitted to sign-off's extraction: +0.06 ns on clk_core, TNS 0, hold +0.02 ns at the fast corner, 57.9% utilisation, 103,768 cells (run r7).
-- Clock trees for both clocks; registers that the tree builder leaves on trunk nets get a buffer of their own. Clock pins pass sign-off's 150 ps at typical (run r8_full).
-- Routing with global-route overflow 0, fillers, antennas clean, the repair on extracted parasitics that reroutes only what it changed, the final database and GDS, from make (runs r7, r8).
-- Scan: 8 chains, 7 on clk_core (1,295 to 1,296 flops) and 1 on clk_host (1,174); the own scan flush and four-state reset check pass on the routed netlist and fail on their broken copies (run r8_route, `make gate-checks`, `runs/r8_route/gate_checks.txt`).
-- Sign-off passes on the routed database for every check but setup slack: electrical (no pin over its slew, capacitance or fanout limit), clocks, bench, gate simulation, coverage, mutants, size, structure, crossings, equivalence with the synthesised netlist and with the RTL, placement, macros, grid, antennas, routing, power, IR drop, DRC, LVS, corners, parasitics and the constraint checks (run r8_full).
+- Clock trees for both clocks; registers that the tree builder leaves on trunk nets get a buffer of their own. Clock pins pass sign-off's 150 ps at typical (run r9_full).
+- Routing with global-route overflow 0, fillers, antennas clean, the repair on extracted parasitics that reroutes only what it changed, useful skew on the routed database for registers that the repair leaves short, the final database and GDS, from make (runs r7 to r9).
+- Hand-off views from make: GDS, DEF, netlists, SPEF, SDC, the abstract LEF and a Liberty model for each of the slow and fast corners, each corner's model written in a session of its own (`make views`).
+- Scan: 8 chains, 7 on clk_core (1,295 to 1,296 flops) and 1 on clk_host (1,174); the own scan flush and four-state reset check pass on the routed netlist and fail on their broken copies (run r9_route, `make gate-checks`, `runs/r9_route/gate_checks.txt`).
+- Base sign-off: SIGNOFF PASS on the routed database in both modes at every corner (run r9_full), with setup +0.070 ns at slow_1p08V_125C, hold +0.017 ns at fast_1p32V_m40C, no pin over its slew, capacitance or fanout limit, DRC and LVS clean, and 0.06% static drop.
 
 Open:
-- Setup: -0.022 ns at slow_1p08V_125C with max RC, 2 endpoints, TNS -0.022 ns, both `u_refill.start_tag` bits fed from the list counts through the round-robin choice across the predictor array (row in `signoff/pending`). The repair on the routed database reads the path at +0.09 ns and has no move left for it. Next steps: useful skew on the start_tag registers' clock leaf (their fan-out has slack), or a register stage in the choice (an RTL change after freeze, with this run as its reason).
+- Flight revision: the ECO (`make flight`) and its sign-off (`make flight-signoff`) are written and have not yet given a signed-off run. On run r9's database 1 endpoint is under 0 at 60 ps (-0.003 ns) and 344 nets are over 0.6 ns at slow with max RC (flow extraction).
 - A second repair pass on the rerouted database stopped in setup repair on GRT-0703 (run r8, first attempt); the flow runs one pass.
-- Flight ECO (60 ps hold, 0.6 ns transition): not started. On run r8's database 1 endpoint is under 0 at 60 ps (-0.003 ns) and 344 nets are over 0.6 ns at slow with max RC (flow extraction).
-- Size: 111,167 cells after routing at N_DIES = 24 (the lowest value allowed) against about 31,000 planned; sign-off's size check passes on the logic cells.
+- Size: 111,169 cells after routing at N_DIES = 24 (the lowest value allowed) against about 31,000 planned; sign-off's size check passes on the logic cells.
+- Local density: below the next-pointer store 97% of a 40 x 20 um window is cells (run r8's final database), against the plan's free sites spread through the core. The flight ECO cannot legalise every resized cell there within 20 um and undoes some resizes (eco/flight/eco.tcl).
 - The power grid has Metal5 only in the ring and over the SRAMs: Metal5 stripes over the core blocked the rail via stacks (PDN-0179), against the plan's stripes on Metal5 and TopMetal1. The grid and drop checks pass; the drop is fed at every TopMetal1 strap, the block's supply pins.
-- SRAM and port pins lie off the routing tracks: the repair routes their nets afresh each time, since the router reads its own jogs to them back as diagonal wires (DRT-1010).
-- The kit's extra DRC rules are left out, as at a release of this size; they take over an hour on this die.
+- SRAM and port pins lie off the routing tracks: each repair routes their nets afresh, since the router reads its own jogs to them back as diagonal wires (DRT-1010).
+- The kit's extra DRC rules are left out, as at a release of this size; they take over an hour on this die. 2 of 32,595 compare points of the RTL check rest on 20,000 random cycles (r9_full).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| clk_core | 133.3 MHz, setup at slow_1p08V_125C with OCV | -0.022 ns after routing (sign-off, max RC), 2 endpoints; +0.06 ns at placement | r8_full; r7 |
-| clk_host | 125 MHz | met after routing (sign-off) | r8_full |
-| hold, fast_1p32V_m40C | 40 ps base | met in sign-off; +0.017 ns (flow extraction) | r8_full; r8_route |
-| hold, flight | 60 ps | 1 endpoint negative, worst -0.003 ns (flow extraction) | r8_route |
-| max transition | 1.0 ns base | met in sign-off (no pin over its limit) | r8_full |
-| max transition, flight | 0.6 ns | 344 nets over (flow extraction, max RC) | r8_route |
-| clock-pin slew | 150 ps at typical | met in sign-off | r8_full |
-| clock skew | | 0.389 ns slow, 0.195 ns fast over clk_core registers; SRAM clock pins -0.035 to +0.167 ns from the register mean (slow) | r8_route |
-| utilisation | 56% start | 56.0% at the outline, 57.9% placed, 63.3% routed | r7, r8_route |
+| clk_core | 133.3 MHz, setup at slow_1p08V_125C with OCV | +0.070 ns after routing (sign-off, max RC); +0.06 ns at placement | r9_full; r7 |
+| clk_host | 125 MHz | +2.78 ns after routing (sign-off) | r9_full |
+| hold, fast_1p32V_m40C | 40 ps base | +0.017 ns (sign-off, min RC) | r9_full |
+| hold, flight | 60 ps | 1 endpoint negative on the base, worst -0.003 ns (flow extraction); no flight run yet | r9_route |
+| max transition | 1.0 ns base | met in sign-off (no pin over its limit) | r9_full |
+| max transition, flight | 0.6 ns | 344 nets over on the base (flow extraction, max RC); no flight run yet | r9_route |
+| clock-pin slew | 150 ps at typical | met in sign-off | r9_full |
+| clock skew | | 0.389 ns slow, 0.195 ns fast over clk_core registers; SRAM clock pins -0.035 to +0.167 ns from the register mean (slow) | r9_route |
+| utilisation | 56% start | 56.0% at the outline, 57.9% placed, 63.3% routed | r7, r9_route |
 | outline | 1.6:1 east-west | 2,376.96 x 1,489.32 um core | r7 |
 | global-route overflow | 0 | 0 | r7 |
-| static IR drop | at most 3% per rail | 0.06% (0.71 mV, VSS) | r8_full |
-| DRC, LVS | clean | clean (kit deck without the extra rules) | r8_full |
-| admissions | one every 2 cycles | 2.000 cycles | bench workload, r8_full |
-| completions | one every 2 cycles | 2.000 cycles | bench workload, r8_full |
-| correction to selection | at most 6 cycles | 5 cycles | bench workload, r8_full |
-| hold buffers after ECO | under 8% of cell area | no flight ECO yet | |
-| placed cells | about 31,000 | 103,768 placed, 111,167 routed, at 24 dies | r7, r8_route |
+| static IR drop | at most 3% per rail | 0.06% (0.71 mV, VSS) | r9_full |
+| DRC, LVS | clean | clean (kit deck without the extra rules) | r9_full |
+| admissions | one every 2 cycles | 2.000 cycles | bench workload, r9_full |
+| completions | one every 2 cycles | 2.000 cycles | bench workload, r9_full |
+| correction to selection | at most 6 cycles | 5 cycles | bench workload, r9_full |
+| hold buffers after ECO | under 8% of cell area | no flight run yet | |
+| ECO size | under 3% of instances added or resized, no cell moved over 20 um | no flight run yet | |
+| placed cells | about 31,000 | 103,768 placed, 111,169 routed, at 24 dies | r7, r9_route |
 
 ## Layout of the repository
 
 - `rtl/` SystemVerilog, one module per file; `dau_pkg.sv` holds the shared sizes.
 - `tb/` the self-checking top-level bench; `tests/cases/` its scripted cases, generated by `model/gen_cases.py`; `tests/gate/` the gate-level scan flush and reset benches.
 - `model/` the reference model and its tests.
-- `flow/` the implementation flow, one folder a stage: `synth/` (Yosys), `floorplan/` (netlist, scan replacement, outline, macros, pins, power grid), `place/` (timing-driven global placement, ties, scan stitching, repair, reports, picture), `cts/` (clock trees and repair), `route/` (global route with antenna cells and repair, detailed route, the repair on extracted parasitics), `final/` (final database, netlists, SPEF, GDS), `measure/` (utilisation, clocks, hold histogram, transitions, register groups), `sdc/` (constraints by mode: `func.sdc`, `shift.sdc`, and the flow's own `flow.sdc`), `check/` (floorplan and scan targets, scan flush, four-state reset check).
-- `signoff/` the sign-off configuration, the locked limits and the pending list.
+- `flow/` the implementation flow, one folder a stage: `synth/` (Yosys), `floorplan/` (netlist, scan replacement, outline, macros, pins, power grid), `place/` (timing-driven global placement, ties, scan stitching, repair, reports, picture), `cts/` (clock trees and repair), `route/` (global route with antenna cells and repair, detailed route, the repair on extracted parasitics, useful skew), `final/` (final database, netlists, SPEF, GDS, Liberty and LEF views), `measure/` (utilisation, clocks, hold histogram, transitions, register groups), `sdc/` (constraints by mode: `func.sdc`, `shift.sdc`, and the flow's own `flow.sdc`), `check/` (floorplan and scan targets, scan flush, four-state reset check).
+- `eco/flight/` the flight revision: the ECO script on the base's final database, its constraints (the base's with 60 ps hold uncertainty and 0.6 ns transition) and its own target check.
+- `signoff/` the sign-off configurations of both revisions, the locked base limits, the flight limits and the pending list.
 - `doc/` the specification with its review table, the interface note and the design-review table.
 - `runs/` the table of runs, a record of each, and `signoff.csv`.
 
@@ -72,7 +75,7 @@ The project needs OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KL
 ## Commands
 
 - `bash .ci/run` is the test command (passed at f076b1f from a clean clone with an empty HOME: 6 passed, 0 failed; later commits change only records, documents and the pending list): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
-- `make signoff THREADS=8` rebuilds everything in `build/flow` from a clean checkout (synthesis, floorplan, placement, clock tree, routing, the repair on extracted parasitics, final database and GDS), measures the final database, runs the gate-level checks on its netlist and runs the sign-off command; `RECORD=--record` renews `runs/signoff.csv`. Each stage is redone only when the content of its inputs changes (`flow/stamp.py`).
-- `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` stop at a stage; `make measure MEASURE_STAGE=cts|grt|final` writes the own measurements; `make gate-checks` runs the scan flush and the four-state reset check, each with the broken copies that must fail.
+- `make signoff THREADS=8` rebuilds everything from a clean checkout and signs off both revisions. `make base-signoff` does the base alone in `build/flow`: synthesis, floorplan, placement, clock tree, routing, the repair on extracted parasitics, useful skew, final database, GDS and hand-off views, then the measurements of the final database, the gate-level checks on its netlist and the sign-off command. `make flight-signoff` then runs the flight ECO on the base's final database in `build/flow/flight`, its final database, GDS, views, measurements and gate-level checks, the ECO's own target check (with the broken copy that must fail) and the flight sign-off. `RECORD=--record` renews `runs/signoff.csv`. Each stage is redone only when the content of its inputs changes (`flow/stamp.py`).
+- `make place`, `make cts`, `make route`, `make eco`, `make skew`, `make final`, `make gds`, `make views`, `make flight` stop at a stage; `make measure MEASURE_STAGE=cts|grt|final` writes the own measurements; `make gate-checks` runs the scan flush and the four-state reset check, each with the broken copies that must fail; `make flight-targets` holds the flight ECO to its size, move and hold-buffer targets.
 - `make check-floorplan` holds the placed design to the floorplan and scan targets.
 - `python3 -m pytest -q model` runs the model tests; `python3 model/gen_cases.py` regenerates tests/cases.
