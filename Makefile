@@ -333,7 +333,7 @@ picture:
 
 # FLIGHT REVISION
 # The flight ECO on the base's final database, in a build folder of its
-# own: the ECO stage, then the final stage, GDS, measurements and gate-level
+# own: the ECO's passes, then the final stage, GDS, measurements and gate-level
 # checks there with the flight constraints, and the flight sign-off.
 FLIGHT_DIR ?= $(FLOW_DIR)/flight
 FLIGHT_SDC := eco/flight/flow.sdc
@@ -342,22 +342,34 @@ FLIGHT_VARS := DONT_USE FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_HOLD_MARGIN 
   EXTRACT_RULES CUT_OHMS RC_CORNER_SCALE FILL_CELLS ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
   DRT_END_ITER DRT_REPAIR_ROUNDS
 export FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_HOLD_MARGIN FLIGHT_MAX_MOVE FLIGHT_UNDO_RADIUS FLIGHT_UNDO_ROUNDS
-FLIGHT_MAKE := $(MAKE) FLOW_DIR=$(FLIGHT_DIR) FINAL_SOURCE=$(FLIGHT_DIR)/flight.odb SDC_FLOW=$(FLIGHT_SDC)
+FLIGHT_MAKE := $(MAKE) FLOW_DIR=$(FLIGHT_DIR) FINAL_SOURCE=$(FLIGHT_DIR)/flight2.odb SDC_FLOW=$(FLIGHT_SDC)
+FLIGHT_INPUTS := $(wildcard eco/flight/*) flow/route/eco_nets.tcl flow/route/eco_route.tcl flow/route/extract.tcl \
+  $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
+FLIGHT_ECO = FLOW_DIR=$(FLIGHT_DIR) FLIGHT_BASE=$(FLOW_DIR) SDC_FLOW=$(FLIGHT_SDC) FLIGHT_PASS=$(1) \
+  FLIGHT_FROM=$(2) FLIGHT_TO=$(FLIGHT_DIR)/flight$(1) FLIGHT_SLEW_MARGIN=$(word $(1),$(FLIGHT_SLEW_MARGIN)) \
+  $(OPENROAD) -log $(FLIGHT_DIR)/logs/flight$(1).log eco/flight/eco.tcl
 
+# Two passes: the second repairs what the first one's reroute left, on the
+# first one's extraction.
 .PHONY: flight flight-gds flight-signoff
-flight: $(FLIGHT_DIR)/flight.odb
+flight: $(FLIGHT_DIR)/flight2.odb
 
-$(FLIGHT_DIR)/stamps/flight: $(FLOW_DIR)/final.odb FORCE
+$(FLIGHT_DIR)/stamps/flight1: $(FLOW_DIR)/final.odb FORCE
 	@mkdir -p $(FLIGHT_DIR)/stamps $(FLIGHT_DIR)/logs $(FLIGHT_DIR)/reports
 	@$(STAMP) $@ $(call settings,$(FLIGHT_VARS)) "OPENROAD=$$(openroad -version)" \
-	  -- $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef $(wildcard eco/flight/*) \
-	  flow/route/eco_nets.tcl flow/route/eco_route.tcl flow/route/extract.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
+	  -- $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef $(FLIGHT_INPUTS)
 
-$(FLIGHT_DIR)/flight.odb: $(FLIGHT_DIR)/stamps/flight
-	FLOW_DIR=$(FLIGHT_DIR) FLIGHT_BASE=$(FLOW_DIR) SDC_FLOW=$(FLIGHT_SDC) \
-	  $(OPENROAD) -log $(FLIGHT_DIR)/logs/flight.log eco/flight/eco.tcl
+$(FLIGHT_DIR)/flight1.odb: $(FLIGHT_DIR)/stamps/flight1
+	$(call FLIGHT_ECO,1,$(FLOW_DIR)/final)
 
-flight-gds: $(FLIGHT_DIR)/flight.odb
+$(FLIGHT_DIR)/stamps/flight2: $(FLIGHT_DIR)/flight1.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FLIGHT_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLIGHT_DIR)/flight1.odb $(FLIGHT_DIR)/flight1_slow.spef $(FLIGHT_DIR)/flight1_fast.spef $(FLIGHT_INPUTS)
+
+$(FLIGHT_DIR)/flight2.odb: $(FLIGHT_DIR)/stamps/flight2
+	$(call FLIGHT_ECO,2,$(FLIGHT_DIR)/flight1)
+
+flight-gds: $(FLIGHT_DIR)/flight2.odb
 	$(FLIGHT_MAKE) gds
 
 # The ECO's own targets against the base: added and resized cells, moves,

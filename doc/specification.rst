@@ -305,10 +305,27 @@ Timing budgets
    * - clock-domain crossings
      - at most 7.5 ns, latency ignored, no hold check
 
+Closure on the routed database
+------------------------------
+
+Two scripted stages follow detailed routing in the base revision. The repair (``flow/route/eco.tcl``) reads the routed database's extraction, repairs transition, capacitance, setup and hold with margins, and reroutes only the nets that it changed, together with every SRAM and port net. The useful-skew stage (``flow/route/skew.tcl``) then reads the extraction again and clocks a register later when its input path is still under 0.05 ns at slow_1p08V_125C and its fan-out and input hold have room: the register's clock pin moves from the leaf net to a buffer of its own. Hold keeps 0.10 ns at fast_1p32V_m40C, which covers the flight revision's 20 ps of extra hold uncertainty.
+
+Flight revision
+---------------
+
+The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in two passes, each on the extraction of the database before it:
+
+- repair transition to 10% (first pass) or 15% (second pass) under 0.6 ns, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only;
+- legalise the resized cells of the base within 18 um and two rows of where they stood in the base (every move under 20 um), the other cells locked and the added cells parked outside the core;
+- where the rows are too full, let the unchanged cells but the clock tree's make room within the same bounds, and undo the resizes near any cell that still finds no site, buffering those nets instead;
+- place the added cells wherever the rows have room, and reroute the nets of every added, resized or moved cell and every SRAM and port net.
+
+Its own check (``eco/flight/targets.py``) holds the result to fewer than 3% of the base's instances added or resized, no base cell removed or moved over 20 um, no macro moved, and hold buffers under 8% of the standard-cell area.
+
 Review
 ------
 
-The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r8_route (run r7's clean build through detailed route, then one repair pass that reroutes only what it changed), and sign-off figures from its full sign-off in both modes at every corner, run r8_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r8_route's final netlist. Run r8_full passes 27 checks and leaves slack open, so the design is not signed off. Rows below that name run r6 and are not rewritten here hold r6's figures. The flight ECO has not been run.
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r9_route (run r7's clean build through detailed route, then one repair pass that reroutes only what it changed and the useful-skew stage), and sign-off figures from its full sign-off in both modes at every corner, run r9_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r9_route's final netlist. Run r9_full gives SIGNOFF PASS for the base revision. Rows below that name run r6 and are not rewritten here hold r6's figures. The flight ECO has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +337,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - State
    * - clk_core
      - 133.3 MHz (7.5 ns) setup at the slow corner with OCV.
-     - Sign-off timing, run r8_full
-     - open, -0.022 ns worst setup slack, TNS -0.022 ns and 2 failing endpoints at slow_1p08V_125C with max RC in run r8_full
+     - Sign-off timing, run r9_full
+     - met, +0.070 ns worst setup slack at slow_1p08V_125C with max RC in run r9_full
    * - clk_host
      - 125 MHz (8.0 ns), asynchronous, on the FIFO write side only.
      - Placed timing, run r4_place, and sign-off timing, run r6_full
@@ -344,8 +361,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - open, no ECO yet, with 1 endpoint negative and worst hold slack -0.003 ns at fast_1p32V_m40C and 60 ps in run r8_route (flow extraction)
    * - Transition, base
      - At most 1.0 ns on core nets.
-     - Sign-off electrical check, run r8_full
-     - met, no pin over its slew, capacitance or fanout limit in run r8_full
+     - Sign-off electrical check, run r9_full
+     - met, no pin over its slew, capacitance or fanout limit in run r9_full
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
      - Flight ECO sign-off
@@ -381,7 +398,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - IR drop
      - Static drop at most 3% per rail.
      - Sign-off IR check, run r6_full
-     - met, 0.06% (0.71 mV) static drop against the 3% limit in run r8_full
+     - met, 0.06% (0.71 mV) static drop against the 3% limit in run r9_full
    * - Admission rate
      - One admission every 2 cycles, sustained.
      - Bench run ``workload`` (``admit_interval``)
@@ -417,7 +434,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
      - Run r6_route
-     - miss, 111,167 cells without fillers after routing in run r8_route at N_DIES = 24, the lowest value allowed
+     - miss, 111,169 cells without fillers after routing in run r9_route at N_DIES = 24, the lowest value allowed
    * - Size check
      - The sign-off size check compares the synthesised logic cells with its own bar.
      - Sign-off check ``size``, run r6_full
@@ -452,8 +469,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, both checks pass on the final netlist in run r6_full
    * - Clock tree
      - Clocks are propagated through a built tree.
-     - Sign-off check ``clocks``, run r8_full
-     - met, every clock pin under 150 ps at typ_1p20V_25C, with clock skew 0.389 ns over the clk_core registers at slow_1p08V_125C (flow extraction, run r8_route)
+     - Sign-off check ``clocks``, run r9_full
+     - met, every clock pin under 150 ps at typ_1p20V_25C, with clock skew 0.389 ns over the clk_core registers at slow_1p08V_125C (flow extraction, run r9_route)
    * - Routing
      - Every net routed with no open, short or antenna violation.
      - Sign-off checks ``routing`` and ``antenna``, run r6_full
@@ -461,7 +478,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Extracted timing
      - Setup and hold in both modes at both corners with extracted parasitics and 5% OCV.
      - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r6_full
-     - open, setup -0.022 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r8_full
+     - met, setup +0.070 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r9_full
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
      - Sign-off checks ``drc`` and ``lvs``, run r6_full
@@ -481,7 +498,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Risk, refill
      - The head-refill path runs from the macros across the block to the array.
      - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r6_full
-     - open, the refill choice holds the worst setup path, -0.022 ns from u_refill.count to u_refill.start_tag at slow_1p08V_125C with max RC in run r8_full
+     - met, the refill choice holds the worst setup path, +0.070 ns from u_refill.count to u_refill.start_tag at slow_1p08V_125C with max RC in run r9_full, after useful skew on start_tag[1] and start_entry[1] (-0.022 ns in run r8_full)
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
      - Utilisation report, run r6_route, flight ECO record
@@ -504,8 +521,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, passes on the RTL of 6da1e56
    * - DR-5
      - The die just admitted cannot win the next slot.
-     - Bench run ``one_die``, placed timing of the selection, run r7, and sign-off timing, run r8_full
-     - met, the selection's final stage is not among the failing setup endpoints at slow_1p08V_125C with max RC in run r8_full (the two that fail are refill endpoints)
+     - Bench run ``one_die``, placed timing of the selection, run r7, and sign-off timing, run r9_full
+     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r9_full
    * - DR-6
      - The single-die refill rate was overstated.
      - Bench run ``one_die`` (``one_die_interval``)
@@ -520,12 +537,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, both pass on the RTL of 6da1e56
    * - DR-9
      - The core was sized at 69% utilisation.
-     - Utilisation report and global route, runs r7 and r8_route
-     - met, 63.3% utilisation after routing in run r8_route and global-route overflow 0 (Metal2 56.9%, Metal3 57.7%, run r7)
+     - Utilisation report and global route, runs r7 and r9_route
+     - met, 63.3% utilisation after routing in run r9_route and global-route overflow 0 (Metal2 56.9%, Metal3 57.7%, run r7)
    * - DR-10
      - Bank B faced a channel with no rows.
-     - Placed timing of bank B's reads, run r7, and sign-off timing and electrical check, run r8_full
-     - met, bank B's read path is not among the failing setup paths at slow_1p08V_125C with max RC in run r8_full, and no pin is over its slew or capacitance limit
+     - Placed timing of bank B's reads, run r7, and sign-off timing and electrical check, run r9_full
+     - met, no setup path fails at slow_1p08V_125C with max RC in run r9_full, and no pin is over its slew or capacitance limit
    * - SR-1
      - An admission hid the other dies of its group for one slot.
      - Bench run ``order``

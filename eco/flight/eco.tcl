@@ -4,7 +4,8 @@ source flow/route/eco_nets.tcl
 source flow/route/eco_route.tcl
 package require json
 set base $::env(FLIGHT_BASE)
-read_db $base/final.odb
+set pass $::env(FLIGHT_PASS)
+read_db $::env(FLIGHT_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 source $::env(RC_TCL)
@@ -16,15 +17,31 @@ file mkdir $reports
 # Hold at 60 ps of uncertainty and core nets at 0.6 ns of transition, by
 # resizing and added buffers only. Outline, pins, macros and the clock tree
 # stay as the base has them; no cell of the base moves more than 20 um, and
-# setup stays non-negative at the slow corner.
+# setup stays non-negative at the slow corner. A pass starts from the base's
+# final database (FLIGHT_FROM) or from the pass before it, with that
+# database's extraction; each pass's transition margin is its own.
+
+# BASE PLACES
+# Every move is bounded from where the cell stood in the base.
+if {$::env(FLIGHT_FROM) eq "$base/final"} {
+  set base_states [eco_cell_states]
+} else {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $base/final.odb
+  set base_states [dict create]
+  foreach inst [[[$base_db getChip] getBlock] getInsts] {
+    dict set base_states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  odb::dbDatabase_destroy $base_db
+}
 
 # EXTRACTED PARASITICS
-# The base's extraction of its final database at each corner. The placement
+# The starting database's extraction at each corner. The placement
 # estimate comes first, so that nets the repair adds or changes get the
 # fitted estimate (flow/common/rc.tcl).
 remove_fillers
 estimate_parasitics -placement
-read_corner_spefs $base/final.spef
+read_corner_spefs $::env(FLIGHT_FROM).spef
 
 # A file's text.
 proc read_file {path} {
@@ -52,7 +69,7 @@ proc slow_nets {limit} {
 set start_setup [sta::worst_slack -max]
 set start_hold [sta::worst_slack -min]
 set start_slow [slow_nets 0.6]
-puts [format "flight: start setup %.3f ns, hold %.3f ns, %d nets over 0.6 ns" $start_setup $start_hold $start_slow]
+puts [format "flight pass $pass: start setup %.3f ns, hold %.3f ns, %d nets over 0.6 ns" $start_setup $start_hold $start_slow]
 
 # REPAIRS
 # Transition first, since a sharper edge also moves hold; then hold. The
@@ -65,37 +82,42 @@ repair_timing -hold -hold_margin $::env(FLIGHT_HOLD_MARGIN) -verbose
 
 # PLACEMENT
 # Cells are legalised in groups, the rest locked each time. The resized
-# cells first, within FLIGHT_MAX_MOVE (x and y) of where they stood, so that
-# they get the free sites beside them. Where the rows are too full for that
-# (DPL-0036; 97% of the area below the next-pointer store is cells in run
-# r8's database), the unchanged cells but the clock tree's make room, each
-# within FLIGHT_MAX_MOVE as well. The added cells last, wherever the rows
-# have room: no limit binds them.
+# cells of the base first, within FLIGHT_MAX_MOVE (x and y) of where they
+# stood in the base, so that they get the free sites beside them. Where the
+# rows are too full for that (DPL-0036; 97% of the area below the
+# next-pointer store is cells in run r8's database), the unchanged cells of
+# the base but the clock tree's make room, each within FLIGHT_MAX_MOVE as
+# well. The cells that the ECO added, in this pass or an earlier one, go
+# last, wherever the rows have room: no limit binds them.
 proc legalise {movable max_move} {
-  # A retry starts again from the base's places, so that no move adds to
-  # one from a failed attempt. The added cells wait outside the core while
-  # cells of the base are legalised: locked where the repair put them, they
-  # would hold sites that the resized cells need.
   set block [ord::get_db_block]
   set waiting [dict create]
   if {$max_move ne ""} {
+    # A bounded cell starts again from its place in the base, so that no
+    # move adds to one from a failed attempt. One that an earlier pass moved
+    # and this one has not resized stays where it is.
     foreach name [dict keys $movable] {
-      if {[dict exists $::before $name]} {
-        lassign [dict get $::before $name] master x y orient
-        set inst [$block findInst $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
+      lassign [dict get $::base_states $name] master x y orient
+      set inst [$block findInst $name]
+      if {[lrange [dict get $::before $name] 1 3] ne [list $x $y $orient]
+          && ![dict exists $::resized_cells $name]} {
+        dict unset movable $name
+        continue
       }
+      $inst setOrient $orient
+      $inst setLocation $x $y
     }
+    # The added cells wait outside the core meanwhile: locked where they
+    # stand, they would hold sites that the resized cells need.
     foreach inst [$block getInsts] {
-      if {![dict exists $::before [$inst getName]]} {
+      if {![dict exists $::base_states [$inst getName]]} {
         dict set waiting [$inst getName] [$inst getLocation]
         $inst setLocation 0 0
       }
     }
   }
   set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -124,7 +146,7 @@ set resized_cells [dict create]
 set unchanged_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
+  if {![dict exists $base_states $name]} {
     dict set added_cells $name 1
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     dict set resized_cells $name 1
@@ -144,11 +166,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # RESIZES UNDONE
 # Where a cell still finds no site within reach, each resized cell within
-# FLIGHT_UNDO_RADIUS um of it takes its base master back and keeps it; the
+# FLIGHT_UNDO_RADIUS um of it (twice that in the second round, and so on)
+# takes back the master it had at the start of the pass and keeps it; the
 # transition repair then buffers its net instead, and the added buffers go
 # wherever there is room. Each round can move the failure elsewhere in the
 # full rows, so this repeats up to FLIGHT_UNDO_ROUNDS times.
-proc undo_resizes {resized_name} {
+proc undo_resizes {resized_name radius} {
   upvar $resized_name resized
   set failures [json::json2dict [read_file $::reports/flight_legalise.rpt]]
   set points {}
@@ -161,10 +184,11 @@ proc undo_resizes {resized_name} {
   set dbu [$block getDbUnitsPerMicron]
   set undone {}
   foreach name [dict keys $resized] {
-    lassign [dict get $::before $name] master x y orient
+    set master [lindex [dict get $::before $name] 0]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
     foreach {px py} $points {
-      if {hypot($x / double($dbu) - $px, $y / double($dbu) - $py) <= $::env(FLIGHT_UNDO_RADIUS)} {
-        set inst [$block findInst $name]
+      if {hypot($x / double($dbu) - $px, $y / double($dbu) - $py) <= $radius} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         $inst setDoNotTouch 1
         dict unset resized $name
@@ -186,7 +210,7 @@ if {![legalise $resized_cells $::env(FLIGHT_MAX_MOVE)]} {
     if {$round > $::env(FLIGHT_UNDO_ROUNDS)} {
       error "flight: cells found no legal sites within $::env(FLIGHT_MAX_MOVE) um (x y) after [incr round -1] rounds of undone resizes"
     }
-    set undone_now [undo_resizes resized_cells]
+    set undone_now [undo_resizes resized_cells [expr {$round * $::env(FLIGHT_UNDO_RADIUS)}]]
     if {![llength $undone_now]} {
       error "flight: cells found no legal sites within $::env(FLIGHT_MAX_MOVE) um (x y), and no resized cell stands near them"
     }
@@ -198,7 +222,7 @@ if {![legalise $resized_cells $::env(FLIGHT_MAX_MOVE)]} {
     repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin $::env(FLIGHT_CAP_MARGIN) -verbose
     foreach inst [[ord::get_db_block] getInsts] {
       set name [$inst getName]
-      if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      if {[dict exists $base_states $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         dict set resized_cells $name 1
         dict unset unchanged_cells $name
       }
@@ -209,7 +233,7 @@ if {![legalise $resized_cells $::env(FLIGHT_MAX_MOVE)]} {
   }
 }
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  if {![dict exists $base_states [$inst getName]]} {
     dict set added_cells [$inst getName] 1
   }
 }
@@ -220,26 +244,26 @@ append legalised ", then added cells"
 check_placement -verbose
 
 # REROUTE
-set result [eco_reroute flight $before $pins_before]
+set result [eco_reroute flight_$pass $before $pins_before]
 
 # RESULT
 # Written before the extraction, which drops the router's patches from the
 # wires in memory.
-write_db $::env(FLOW_DIR)/flight.odb
-extract_routed $::env(FLOW_DIR)/flight.spef
+write_db $::env(FLIGHT_TO).odb
+extract_routed $::env(FLIGHT_TO).spef
 set end_setup [sta::worst_slack -max]
 set end_hold [sta::worst_slack -min]
 set end_slow [slow_nets 0.6]
 
-set report [open $reports/flight_eco.rpt w]
-puts $report "Flight ECO on the routed base database ($base/final.odb): transition margin\
+set report [open $reports/flight_pass$pass.rpt w]
+puts $report "Flight ECO pass $pass on $::env(FLIGHT_FROM).odb: transition margin\
   $::env(FLIGHT_SLEW_MARGIN)%, hold margin $::env(FLIGHT_HOLD_MARGIN) ns, moves within [join $::env(FLIGHT_MAX_MOVE) " um x, "] um y"
 puts $report "Legalisation: $legalised"
 dict with result {
   puts $report "Reroute: $added cells added, $touched added, resized or moved; $rerouted wires removed;\
     $drc DRC violations, $antennas antenna violations after $rounds rounds[expr {$fallback ? ", every signal net routed again" : ""}]"
 }
-puts $report [format "%-28s %10s %10s" "" "base" "flight"]
+puts $report [format "%-28s %10s %10s" "" "start" "end"]
 puts $report [format "%-28s %10.3f %10.3f" "setup WNS, slow (ns)" $start_setup $end_setup]
 puts $report [format "%-28s %10.3f %10.3f" "hold WNS, fast, 60 ps (ns)" $start_hold $end_hold]
 puts $report [format "%-28s %10d %10d" "nets over 0.6 ns, slow" $start_slow $end_slow]
