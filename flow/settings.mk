@@ -158,3 +158,6 @@ FLIGHT_MAX_MOVE    := 18 8
 # rounds (eco/flight/eco.tcl).
 FLIGHT_UNDO_RADIUS := 40
 FLIGHT_UNDO_ROUNDS := 5
+# From the second pass on, a net that the pass before left over 0.6 ns gets
+# this buffer beside its driver.
+FLIGHT_FORCE_BUFFER := sg13g2_buf_4

@@ -53,22 +53,23 @@ proc read_file {path} {
 
 # Nets whose slowest pin exceeds a transition, at the slow corner.
 proc slow_nets {limit} {
-  set count 0
+  set nets {}
   foreach net [get_nets *] {
     foreach pin [get_pins -quiet -of_objects $net] {
       set slew [get_property $pin slew_max]
       if {$slew ne "" && $slew > $limit} {
-        incr count
+        lappend nets $net
         break
       }
     }
   }
-  return $count
+  return $nets
 }
 
 set start_setup [sta::worst_slack -max]
 set start_hold [sta::worst_slack -min]
-set start_slow [slow_nets 0.6]
+set left_over [slow_nets 0.6]
+set start_slow [llength $left_over]
 puts [format "flight pass $pass: start setup %.3f ns, hold %.3f ns, %d nets over 0.6 ns" $start_setup $start_hold $start_slow]
 
 # REPAIRS
@@ -77,6 +78,29 @@ puts [format "flight pass $pass: start setup %.3f ns, hold %.3f ns, %d nets over
 set before [eco_cell_states]
 set pins_before [eco_net_pins]
 global_route -start_incremental
+
+# NETS THAT A PASS LEFT
+# A net still over 0.6 ns on the extraction after a pass has a routed wire
+# longer than its estimate, so the repair, which estimates every net that it
+# touches, reads it as mended (8 such nets after the first pass in run r10).
+# From the second pass on, a buffer beside the driver takes all its loads.
+set forced 0
+if {$pass > 1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net $left_over {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    incr forced
+    insert_buffer -buffer_cell $::env(FLIGHT_FORCE_BUFFER) -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name flight${pass}_buf_$forced -net_name flight${pass}_net_$forced
+  }
+  puts "flight pass $pass: $forced nets left over 0.6 ns get a buffer beside their driver"
+}
 repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin $::env(FLIGHT_CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(FLIGHT_HOLD_MARGIN) -verbose
 
@@ -253,11 +277,12 @@ write_db $::env(FLIGHT_TO).odb
 extract_routed $::env(FLIGHT_TO).spef
 set end_setup [sta::worst_slack -max]
 set end_hold [sta::worst_slack -min]
-set end_slow [slow_nets 0.6]
+set end_slow [llength [slow_nets 0.6]]
 
 set report [open $reports/flight_pass$pass.rpt w]
 puts $report "Flight ECO pass $pass on $::env(FLIGHT_FROM).odb: transition margin\
   $::env(FLIGHT_SLEW_MARGIN)%, hold margin $::env(FLIGHT_HOLD_MARGIN) ns, moves within [join $::env(FLIGHT_MAX_MOVE) " um x, "] um y"
+puts $report "Nets left over 0.6 ns by the pass before, buffered beside their driver: $forced"
 puts $report "Legalisation: $legalised"
 dict with result {
   puts $report "Reroute: $added cells added, $touched added, resized or moved; $rerouted wires removed;\
