@@ -315,6 +315,7 @@ Flight revision
 
 The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in two passes, each on the extraction of the database before it:
 
+- in the second pass, give every net that the first pass left over 0.6 ns on its extraction an ``sg13g2_buf_4`` beside its driver, since its routed wire is longer than the repair's estimate;
 - repair transition to 10% (first pass) or 15% (second pass) under 0.6 ns, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only;
 - legalise the resized cells of the base within 18 um and two rows of where they stood in the base (every move under 20 um), the other cells locked and the added cells parked outside the core;
 - where the rows are too full, let the unchanged cells but the clock tree's make room within the same bounds, and undo the resizes near any cell that still finds no site, buffering those nets instead;
@@ -325,7 +326,7 @@ Its own check (``eco/flight/targets.py``) holds the result to fewer than 3% of t
 Review
 ------
 
-The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r9_route (run r7's clean build through detailed route, then one repair pass that reroutes only what it changed and the useful-skew stage), and sign-off figures from its full sign-off in both modes at every corner, run r9_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r9_route's final netlist. Run r9_full gives SIGNOFF PASS for the base revision. Rows below that name run r6 and are not rewritten here hold r6's figures. The flight ECO has not been run.
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r9_route (run r7's clean build through detailed route, then one repair pass that reroutes only what it changed and the useful-skew stage), and sign-off figures from its full sign-off in both modes at every corner, run r9_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r9_route's final netlist. Run r9_full gives SIGNOFF PASS for the base revision. Flight figures are from run r11_flight (the flight ECO's two passes on run r9's final database) and its full flight sign-off, run r11_full, with 60 ps hold uncertainty and a 0.6 ns transition limit. Rows below that name run r6 and are not rewritten here hold r6's figures. 
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +359,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Hold, flight
      - Hold met with 60 ps uncertainty at the fast corner after the ECO.
      - Flight ECO sign-off
-     - open, no ECO yet, with 1 endpoint negative and worst hold slack -0.003 ns at fast_1p32V_m40C and 60 ps in run r8_route (flow extraction)
+     - met, no hold endpoint failing at any corner with 60 ps in run r11_full, worst +0.010 ns at fast_1p32V_m40C (flow extraction, run r11_flight), from -0.003 ns on the base
    * - Transition, base
      - At most 1.0 ns on core nets.
      - Sign-off electrical check, run r9_full
@@ -366,11 +367,11 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
      - Flight ECO sign-off
-     - open, no ECO yet, with 344 nets over 0.6 ns at slow_1p08V_125C with max RC in run r8_route (flow extraction)
+     - open, 1 net at 0.6018 ns against 0.6 ns at slow_1p08V_125C in run r11_full, from 344 nets over 0.6 ns on the base (flow extraction, run r9_route)
    * - Hold buffers
      - Under 8% of cell area after the ECO.
-     - Flight ECO record
-     - open, no ECO yet
+     - Flight ECO target check (``make flight-targets``), run r11_flight
+     - met, hold buffers 1.48% of the standard-cell area in run r11_flight
    * - Input delay
      - Command port 3.2 ns of clk_host and completion port 3.4 ns of clk_core.
      - Placed timing with the port budgets, run r4_place, and sign-off timing, run r6_full
@@ -425,12 +426,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met on run r6_route's final netlist, with the flush passing on all 8 chains, the four-state reset check passing and both broken variants of each failing
    * - ECO limits
      - Under 3% of instances added or resized, no cell moved over 20 um, setup non-negative at the slow corner.
-     - Flight ECO record
-     - open, no ECO yet
+     - Flight ECO target check (``make flight-targets``) and flight sign-off timing, runs r11_flight and r11_full
+     - met, 340 cells added and 770 resized of 111,176 base instances (1.00%), none removed, farthest move 17.69 um, no macro moved, and no setup endpoint failing at slow_1p08V_125C in run r11_full
    * - ECO equivalence
      - The ECO netlist is proved equivalent to the unchanged RTL.
-     - Flight ECO sign-off
-     - open, no ECO yet
+     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r11_full
+     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r11_full
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
      - Run r6_route
@@ -485,8 +486,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in run r6_full
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff``, runs r7 and r8_full
-     - open, 27 checks pass and slack is open on the pending list in run r8_full, and no ECO yet for the flight revision
+     - ``make signoff``, runs r9_full and r11_full
+     - open, SIGNOFF PASS for the base revision in run r9_full; the flight revision fails only transition, on 1 net at 0.6018 ns, in run r11_full
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
      - Placed timing of the selection, run r4_place, and sign-off timing, run r6_full
@@ -502,7 +503,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
      - Utilisation report, run r6_route, flight ECO record
-     - open, no ECO yet, with 63.3% utilisation after routing in run r8_route
+     - met, the flight ECO placed its hold buffers and resized cells with every move under 17.7 um, undoing 13 resizes where the rows below the next-pointer store were full, at 63.5% utilisation in run r11_flight
    * - DR-1
      - Ingress and refill race on one die.
      - Bench run ``race``

@@ -137,3 +137,23 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 111,169
      - 63.3%
+   * - r10_flight
+     - 9a95469, flight ECO in two passes on r9's final database
+     - flight GDS, full flight sign-off (r10_full, recorded), SIGNOFF FAIL on transition (12 pins, worst 0.644 ns)
+     - +0.082 (flow extraction)
+     - 0
+     - +0.009 at 60 ps (flow extraction)
+     - 0
+     - 0
+     - 111,500
+     - 63.5%
+   * - r11_flight
+     - deb9654, r10's first pass, second pass with nets left over 0.6 ns buffered
+     - flight GDS, full flight sign-off (r11_full, recorded), transition 0.6018 ns on 1 net
+     - +0.070 (flow extraction)
+     - 0
+     - +0.010 at 60 ps (flow extraction)
+     - 0
+     - 0
+     - 111,509
+     - 63.5%
