@@ -343,17 +343,17 @@ FLIGHT_VARS := DONT_USE FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_HOLD_MARGIN 
   DRT_END_ITER DRT_REPAIR_ROUNDS
 export FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_HOLD_MARGIN FLIGHT_MAX_MOVE FLIGHT_UNDO_RADIUS FLIGHT_UNDO_ROUNDS
 export FLIGHT_FORCE_BUFFER
-FLIGHT_MAKE := $(MAKE) FLOW_DIR=$(FLIGHT_DIR) FINAL_SOURCE=$(FLIGHT_DIR)/flight2.odb SDC_FLOW=$(FLIGHT_SDC)
+FLIGHT_MAKE := $(MAKE) FLOW_DIR=$(FLIGHT_DIR) FINAL_SOURCE=$(FLIGHT_DIR)/flight3.odb SDC_FLOW=$(FLIGHT_SDC)
 FLIGHT_INPUTS := $(wildcard eco/flight/*) flow/route/eco_nets.tcl flow/route/eco_route.tcl flow/route/extract.tcl \
   $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
 FLIGHT_ECO = FLOW_DIR=$(FLIGHT_DIR) FLIGHT_BASE=$(FLOW_DIR) SDC_FLOW=$(FLIGHT_SDC) FLIGHT_PASS=$(1) \
   FLIGHT_FROM=$(2) FLIGHT_TO=$(FLIGHT_DIR)/flight$(1) FLIGHT_SLEW_MARGIN=$(word $(1),$(FLIGHT_SLEW_MARGIN)) \
   $(OPENROAD) -log $(FLIGHT_DIR)/logs/flight$(1).log eco/flight/eco.tcl
 
-# Two passes: the second repairs what the first one's reroute left, on the
-# first one's extraction.
+# Three passes: each later one repairs what the reroute before it left, on
+# that pass's extraction.
 .PHONY: flight flight-gds flight-signoff
-flight: $(FLIGHT_DIR)/flight2.odb
+flight: $(FLIGHT_DIR)/flight3.odb
 
 $(FLIGHT_DIR)/stamps/flight1: $(FLOW_DIR)/final.odb FORCE
 	@mkdir -p $(FLIGHT_DIR)/stamps $(FLIGHT_DIR)/logs $(FLIGHT_DIR)/reports
@@ -370,7 +370,14 @@ $(FLIGHT_DIR)/stamps/flight2: $(FLIGHT_DIR)/flight1.odb FORCE
 $(FLIGHT_DIR)/flight2.odb: $(FLIGHT_DIR)/stamps/flight2
 	$(call FLIGHT_ECO,2,$(FLIGHT_DIR)/flight1)
 
-flight-gds: $(FLIGHT_DIR)/flight2.odb
+$(FLIGHT_DIR)/stamps/flight3: $(FLIGHT_DIR)/flight2.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FLIGHT_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLIGHT_DIR)/flight2.odb $(FLIGHT_DIR)/flight2_slow.spef $(FLIGHT_DIR)/flight2_fast.spef $(FLIGHT_INPUTS)
+
+$(FLIGHT_DIR)/flight3.odb: $(FLIGHT_DIR)/stamps/flight3
+	$(call FLIGHT_ECO,3,$(FLIGHT_DIR)/flight2)
+
+flight-gds: $(FLIGHT_DIR)/flight3.odb
 	$(FLIGHT_MAKE) gds
 
 # The ECO's own targets against the base: added and resized cells, moves,

@@ -313,10 +313,10 @@ Two scripted stages follow detailed routing in the base revision. The repair (``
 Flight revision
 ---------------
 
-The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in two passes, each on the extraction of the database before it:
+The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in three passes, each on the extraction of the database before it:
 
-- in the second pass, give every net that the first pass left over 0.6 ns on its extraction an ``sg13g2_buf_4`` beside its driver, since its routed wire is longer than the repair's estimate;
-- repair transition to 10% (first pass) or 15% (second pass) under 0.6 ns, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only;
+- from the second pass on, give every net that the pass before left over 0.6 ns on its extraction an ``sg13g2_buf_4`` beside its driver, since its routed wire is longer than the repair's estimate;
+- repair transition to 10% (first pass) or 15% (later passes) under 0.6 ns, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only;
 - legalise the resized cells of the base within 18 um and two rows of where they stood in the base (every move under 20 um), the other cells locked and the added cells parked outside the core;
 - where the rows are too full, let the unchanged cells but the clock tree's make room within the same bounds, and undo the resizes near any cell that still finds no site, buffering those nets instead;
 - place the added cells wherever the rows have room, and reroute the nets of every added, resized or moved cell and every SRAM and port net.

@@ -142,14 +142,12 @@ KLAYOUT_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 MEASURE_STAGE ?= final
 
 # FLIGHT REVISION
-# The ECO's two passes repair transition to these many percent under 0.6 ns
-# and hold to this margin over 60 ps of uncertainty. The second pass has the
-# wider margin: its new nets carry estimates, and the first pass's reroute
-# left 8 nets over 0.6 ns, up to 0.076 ns (trial on run r9's database). A cell of the base moves at most
-# FLIGHT_MAX_MOVE (x and y, whole um) when it is legalised. The placer takes
-# 8 um as two rows (7.56 um), so every move stays within 19.6 um, under the
-# 20 um allowed.
-FLIGHT_SLEW_MARGIN := 10 15
+# The ECO's three passes repair transition to these many percent under
+# 0.6 ns and hold to this margin over 60 ps of uncertainty. The later passes
+# have the wider margin, since their new nets carry estimates; each also
+# buffers the nets that the pass before left over 0.6 ns (8 after the first
+# pass and 1 after the second in run r11).
+FLIGHT_SLEW_MARGIN := 10 15 15
 FLIGHT_CAP_MARGIN  := 10
 FLIGHT_HOLD_MARGIN := 0.02
 FLIGHT_MAX_MOVE    := 18 8
