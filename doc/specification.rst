@@ -326,7 +326,7 @@ Its own check (``eco/flight/targets.py``) holds the result to fewer than 3% of t
 Review
 ------
 
-The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r9_route (run r7's clean build through detailed route, then one repair pass that reroutes only what it changed and the useful-skew stage), and sign-off figures from its full sign-off in both modes at every corner, run r9_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r9_route's final netlist. Run r9_full gives SIGNOFF PASS for the base revision. Flight figures are from run r11_flight (the flight ECO's two passes on run r9's final database) and its full flight sign-off, run r11_full, with 60 ps hold uncertainty and a 0.6 ns transition limit. Rows below that name run r6 and are not rewritten here hold r6's figures. 
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r9_route (run r7's clean build through detailed route, then one repair pass that reroutes only what it changed and the useful-skew stage), and sign-off figures from its full sign-off in both modes at every corner, run r9_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r9_route's final netlist. Run r9_full gives SIGNOFF PASS for the base revision. Flight figures are from run r12_flight (the flight ECO's three passes on run r9's final database) and its full flight sign-off, run r12_full, with 60 ps hold uncertainty and a 0.6 ns transition limit, which gives SIGNOFF PASS. Rows below that name run r6 and are not rewritten here hold r6's figures. 
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +359,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Hold, flight
      - Hold met with 60 ps uncertainty at the fast corner after the ECO.
      - Flight ECO sign-off
-     - met, no hold endpoint failing at any corner with 60 ps in run r11_full, worst +0.010 ns at fast_1p32V_m40C (flow extraction, run r11_flight), from -0.003 ns on the base
+     - met, no hold endpoint failing at any corner with 60 ps in run r12_full, worst +0.014 ns at fast_1p32V_m40C (flow extraction, run r12_flight), from -0.003 ns on the base
    * - Transition, base
      - At most 1.0 ns on core nets.
      - Sign-off electrical check, run r9_full
@@ -367,11 +367,11 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
      - Flight ECO sign-off
-     - open, 1 net at 0.6018 ns against 0.6 ns at slow_1p08V_125C in run r11_full, from 344 nets over 0.6 ns on the base (flow extraction, run r9_route)
+     - met, no pin over 0.6 ns in run r12_full, from 344 nets over 0.6 ns on the base (flow extraction, run r9_route); run r11_full had 1 net at 0.6018 ns
    * - Hold buffers
      - Under 8% of cell area after the ECO.
      - Flight ECO target check (``make flight-targets``), run r11_flight
-     - met, hold buffers 1.48% of the standard-cell area in run r11_flight
+     - met, hold buffers 1.49% of the standard-cell area in run r12_flight
    * - Input delay
      - Command port 3.2 ns of clk_host and completion port 3.4 ns of clk_core.
      - Placed timing with the port budgets, run r4_place, and sign-off timing, run r6_full
@@ -426,12 +426,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met on run r6_route's final netlist, with the flush passing on all 8 chains, the four-state reset check passing and both broken variants of each failing
    * - ECO limits
      - Under 3% of instances added or resized, no cell moved over 20 um, setup non-negative at the slow corner.
-     - Flight ECO target check (``make flight-targets``) and flight sign-off timing, runs r11_flight and r11_full
-     - met, 340 cells added and 770 resized of 111,176 base instances (1.00%), none removed, farthest move 17.69 um, no macro moved, and no setup endpoint failing at slow_1p08V_125C in run r11_full
+     - Flight ECO target check (``make flight-targets``) and flight sign-off timing, runs r12_flight and r12_full
+     - met, 358 cells added and 797 resized of 111,176 base instances (1.04%), none removed, farthest move 17.69 um, no macro moved, and no setup endpoint failing at slow_1p08V_125C in run r12_full
    * - ECO equivalence
      - The ECO netlist is proved equivalent to the unchanged RTL.
-     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r11_full
-     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r11_full
+     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r12_full
+     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r12_full
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
      - Run r6_route
@@ -486,8 +486,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in run r6_full
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff``, runs r9_full and r11_full
-     - open, SIGNOFF PASS for the base revision in run r9_full; the flight revision fails only transition, on 1 net at 0.6018 ns, in run r11_full
+     - ``make signoff`` stages, runs r9_full and r12_full
+     - met, SIGNOFF PASS for the base revision in run r9_full and for the flight revision in run r12_full
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
      - Placed timing of the selection, run r4_place, and sign-off timing, run r6_full
@@ -503,7 +503,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
      - Utilisation report, run r6_route, flight ECO record
-     - met, the flight ECO placed its hold buffers and resized cells with every move under 17.7 um, undoing 13 resizes where the rows below the next-pointer store were full, at 63.5% utilisation in run r11_flight
+     - met, the flight ECO placed its hold buffers and resized cells with every move under 17.7 um, undoing 13 resizes where the rows below the next-pointer store were full, at 63.5% utilisation in runs r10 to r12
    * - DR-1
      - Ingress and refill race on one die.
      - Bench run ``race``

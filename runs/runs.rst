@@ -157,3 +157,13 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 111,509
      - 63.5%
+   * - r12_flight
+     - eaa7cbf, r11's two passes, third pass buffering the net left over 0.6 ns
+     - flight GDS, full flight sign-off (r12_full, recorded), SIGNOFF PASS
+     - +0.075 (flow extraction)
+     - 0
+     - +0.014 at 60 ps (flow extraction)
+     - 0
+     - 0
+     - 111,527
+     - 63.5%
