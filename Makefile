@@ -400,3 +400,22 @@ flight-signoff: flight-gds
 	$(MAKE) flight-targets flight-targets-broken
 	signoff run signoff/$(DESIGN)_flight.toml -j $(THREADS) -D flow=$(FLIGHT_DIR) -D base=$(FLOW_DIR) $(RECORD) \
 	  --out build/signoff/$(DESIGN)_flight
+
+# KIT'S EXTRA DRC RULES
+# The sign-off configurations leave the kit's extra rules out, as at a release
+# of over 10,000 cells (they take about 100 minutes a revision on 4 threads).
+# drc-extra runs the drc check alone with them on the base and the flight
+# GDS. Its two configurations are generated here from the committed ones,
+# with extra_rules switched on and nothing else changed; neither is recorded.
+EXTRA_DIR := build/signoff/extra
+.PHONY: drc-extra
+drc-extra: $(FLOW_DIR)/final.gds flight-gds
+	@mkdir -p $(EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN).toml > $(EXTRA_DIR)/$(DESIGN)_extra.toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN)_flight.toml > $(EXTRA_DIR)/$(DESIGN)_flight_extra.toml
+	grep -qx 'extra_rules = true' $(EXTRA_DIR)/$(DESIGN)_extra.toml
+	grep -qx 'extra_rules = true' $(EXTRA_DIR)/$(DESIGN)_flight_extra.toml
+	signoff run $(EXTRA_DIR)/$(DESIGN)_extra.toml -j $(THREADS) --only drc -D flow=$(FLOW_DIR) \
+	  --out build/signoff/$(DESIGN)_extra
+	signoff run $(EXTRA_DIR)/$(DESIGN)_flight_extra.toml -j $(THREADS) --only drc -D flow=$(FLIGHT_DIR) \
+	  -D base=$(FLOW_DIR) --out build/signoff/$(DESIGN)_flight_extra
