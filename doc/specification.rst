@@ -486,8 +486,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in run r6_full
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff`` stages, runs r9_full and r12_full
-     - met, SIGNOFF PASS for the base revision in run r9_full and for the flight revision in run r12_full
+     - ``make signoff`` from a clean checkout, run r13; earlier runs r9_full and r12_full
+     - met, SIGNOFF PASS for both revisions in run r13 (r13_base, r13_flight), built by one command from a clean checkout of 5c827b6
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
      - Placed timing of the selection, run r4_place, and sign-off timing, run r6_full

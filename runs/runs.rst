@@ -167,3 +167,13 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 111,527
      - 63.5%
+   * - r13_rebuild
+     - 5c827b6, ``make signoff`` from a clean checkout: both revisions, no stage kept
+     - base and flight GDS, both sign-offs (r13_base, r13_flight, recorded), SIGNOFF PASS for both
+     - +0.070 base, +0.222 flight (sign-off)
+     - 0
+     - +0.017 base at 40 ps, +0.014 flight at 60 ps (sign-off)
+     - 0
+     - 0
+     - 111,169 base, 111,527 flight
+     - 63.3%, 63.5%

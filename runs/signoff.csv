@@ -35,11 +35,11 @@ batroun_dau_flight,core_area_um2,3.54005e+06
 batroun_dau_flight,die_area_um2,3.70975e+06
 batroun_dau_flight,excepted_endpoints,560
 batroun_dau_flight,exceptions,11
-batroun_dau_flight,hold_slack_ns,0.014272
+batroun_dau_flight,hold_slack_ns,0.014209
 batroun_dau_flight,max_delays_ns,7.5
 batroun_dau_flight,period_ns,7.5
-batroun_dau_flight,power_mw,110.834
-batroun_dau_flight,setup_slack_ns,0.222085
+batroun_dau_flight,power_mw,110.833
+batroun_dau_flight,setup_slack_ns,0.22173
 batroun_dau_flight,synth_cells,97782
 batroun_dau_flight,timed_endpoints,45502
-batroun_dau_flight,wire_length_um,5.88161e+06
+batroun_dau_flight,wire_length_um,5.88162e+06
