@@ -483,7 +483,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
      - Sign-off checks ``drc`` and ``lvs``, run r6_full
-     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in run r6_full
+     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in runs r6_full to r13; the drc check with the extra rules (``make drc-extra``) finds no marker on the base and flight GDS of run r13
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
      - ``make signoff`` from a clean checkout, run r13; earlier runs r9_full and r12_full

@@ -81,4 +81,4 @@ Flight revision figures (run r13_flight)
 Files
 -----
 
-``routed_small.png`` (flight revision), ``signoff_base_summary.txt``, ``signoff_flight_summary.txt``, ``worst_paths.rpt`` (both sign-offs), ``flight_pass1.rpt`` to ``flight_pass3.rpt``, ``flight_targets.rpt``, ``flight_targets_broken.rpt``, ``flight_hold_histogram.rpt``, ``flight_transition.rpt``, ``flight_utilisation.rpt``. The base's own measurements equal run r9's, whose records are in ``runs/r9_route``.
+``routed_small.png`` (flight revision), ``drc_extra.txt`` (the drc check with the kit's extra rules), ``signoff_base_summary.txt``, ``signoff_flight_summary.txt``, ``worst_paths.rpt`` (both sign-offs), ``flight_pass1.rpt`` to ``flight_pass3.rpt``, ``flight_targets.rpt``, ``flight_targets_broken.rpt``, ``flight_hold_histogram.rpt``, ``flight_transition.rpt``, ``flight_utilisation.rpt``. The base's own measurements equal run r9's, whose records are in ``runs/r9_route``.

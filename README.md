@@ -28,6 +28,7 @@ Closed:
 - Scan: 8 chains, 7 on clk_core (1,295 to 1,296 flops) and 1 on clk_host (1,174); the own scan flush and four-state reset check pass on the routed netlist and fail on their broken copies (run r9_route, `make gate-checks`, `runs/r9_route/gate_checks.txt`).
 - One command from a clean checkout: `make signoff THREADS=8 RECORD=--record` built both revisions and ran both sign-offs, SIGNOFF PASS each (run r13, 5c827b6).
 - Base sign-off: SIGNOFF PASS on the routed database in both modes at every corner (runs r9_full and r13_base), with setup +0.070 ns at slow_1p08V_125C, hold +0.017 ns at fast_1p32V_m40C, no pin over its slew, capacitance or fanout limit, DRC and LVS clean, and 0.06% static drop.
+- The kit's extra DRC rules: the sign-off configurations leave them out, as at a release of over 10,000 cells, and `make drc-extra` runs signoff's drc check with them (862 rules, about 95 minutes a revision on 4 threads). It finds no marker on the base GDS of runs r9 and r13 (equal content), on run r12's flight GDS or on run r13's flight GDS (`runs/r13_rebuild/drc_extra.txt`).
 - Flight sign-off: SIGNOFF PASS at the flight limits (runs r12_full and r13_flight). The ECO is a script on the base's routed database with its own constraints, sign-off configuration and `[frozen]` table: 1.04% of instances added or resized, farthest move 17.69 um, hold buffers 1.49% of the cell area (runs r12_flight and r13_flight, `eco/flight/targets.py`, which fails on a copy with one cell moved 25 um).
 
 Open:
@@ -36,7 +37,6 @@ Open:
 - Local density: below the next-pointer store 97% of a 40 x 20 um window is cells (run r8's final database), against the plan's free sites spread through the core. The flight ECO cannot legalise every resized cell there within 20 um: the flight ECO undid 9 resizes in its first pass and 4 in its second and buffered those nets instead (runs r10 to r12).
 - The power grid has Metal5 only in the ring and over the SRAMs: Metal5 stripes over the core blocked the rail via stacks (PDN-0179), against the plan's stripes on Metal5 and TopMetal1. The grid and drop checks pass; the drop is fed at every TopMetal1 strap, the block's supply pins.
 - SRAM and port pins lie off the routing tracks: each repair routes their nets afresh, since the router reads its own jogs to them back as diagonal wires (DRT-1010).
-- The sign-off configurations leave the kit's extra DRC rules out, as at a release of over 10,000 cells; `make drc-extra` runs signoff's drc check with them (862 rules, about 95 minutes a revision on 4 threads). On the base GDS (runs r9 and r13, equal content) and on run r12's flight GDS it finds no marker (`runs/r13_rebuild/drc_extra.txt`); on run r13's flight GDS it had not finished at this commit.
 - 2 of 32,595 compare points of the RTL check rest on 20,000 random cycles (r9_full, r13_base).
 
 ## Targets and results
@@ -55,7 +55,7 @@ Open:
 | outline | 1.6:1 east-west | 2,376.96 x 1,489.32 um core | r7 |
 | global-route overflow | 0 | 0 | r7 |
 | static IR drop | at most 3% per rail | 0.06% (0.71 mV, VSS) | r9_full |
-| DRC, LVS | clean | clean (kit deck without the extra rules) | r9_full |
+| DRC, LVS | clean | clean (kit deck without the extra rules); the extra rules alone, no marker on either revision | r9_full, r13_base, r13_flight; r13 drc-extra |
 | admissions | one every 2 cycles | 2.000 cycles | bench workload, r9_full |
 | completions | one every 2 cycles | 2.000 cycles | bench workload, r9_full |
 | correction to selection | at most 6 cycles | 5 cycles | bench workload, r9_full |
