@@ -14,13 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on Metal1 with TopMetal1 stripes, stacked down at every crossing, and
 # a ring on Metal5 and TopMetal1; the block's supply pins are the TopMetal1
-# shapes. Metal5 stripes over the rails would block those stacks, so Metal5
-# carries supply only in the ring and over the SRAMs. TopMetal2 stays free
-# for the chip.
+# shapes. TopMetal2 stays free for the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+
+# Metal5 stripes run along the rows, so they cross no rail. Each is centred
+# half a row from the rails (offset 5.67 um from the core edge, 3.78 um rows,
+# pitch 52.92 um = 14 half rows), which keeps it clear of the rail stacks
+# below the TopMetal1 stripes; a stripe over a rail stops pdngen (PDN-0179).
+add_pdn_stripe -grid core -layer Metal5 -width 1.0 -spacing 25.46 -pitch 52.92 -offset 5.67 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
