@@ -146,6 +146,23 @@ for net in block.getNets():
                 grid_layers.add(box.getTechLayer().getName())
 check("TopMetal2" not in grid_layers and {"Metal5", "TopMetal1"} <= grid_layers, f"grid layers {sorted(grid_layers)}")
 
+# Metal5 stripes over the standard-cell area, not only in the ring and over
+# the SRAMs: every 60 um of core height holds one of each supply.
+macro_boxes = [inst.getBBox() for inst in macros]
+for name in ("VDD", "VSS"):
+    centres = set()
+    for swire in block.findNet(name).getSWires():
+        for box in swire.getWires():
+            if box.isVia() or box.getTechLayer().getName() != "Metal5" or box.getWireShapeType() != "STRIPE":
+                continue
+            over_macro = any(box.xMin() < m.xMax() and box.xMax() > m.xMin() and box.yMin() < m.yMax() and box.yMax() > m.yMin() for m in macro_boxes)
+            if not over_macro:
+                centres.add((box.yMin() + box.yMax()) // 2)
+    rows = sorted(centres)
+    gaps = [um(b - a) for a, b in zip([core.yMin()] + rows, rows + [core.yMax()])]
+    widest = max(gaps)
+    check(len(rows) > 0 and widest <= 60.0, f"{name}: {len(rows)} Metal5 stripe rows over the standard cells, widest gap {widest:.1f} um (60 um allowed)")
+
 # SCAN CHAINS
 # Eight chains, seven on clk_core and one on clk_host, within 10 % of each
 # other, each from its scan_in to its scan_out, none ending on a synchroniser's
