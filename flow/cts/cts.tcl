@@ -1,20 +1,24 @@
 source flow/common/views.tcl
 source flow/cts/trunk_sinks.tcl
+source flow/cts/sram_clocks.tcl
 read_db $::env(FLOW_DIR)/place.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 
+# SRAM CLOCK PINS OFF THE TREE
+# They join the register tree once it is built (flow/cts/sram_clocks.tcl).
+set sram_clock_pins [detach_sram_clocks clk_core]
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets too: leaf clusters of 8
 # sinks at most, and buffers along the trunks at a bounded distance. No
 # non-default rule: with one, repair_timing after the tree stops on ODB-0445.
-# The SRAMs' clock pins and the clock gates stay on the builder's macro tree,
-# which it balances against the registers. Left to itself, it clusters them
-# across up to 1.6 mm, and the long wires then clocked an SRAM 0.46 ns after
-# the registers' mean at global route; clusters of 150 um held the SRAMs
-# within 0.15 ns. Clock wires are estimated with the platform's correlated
-# clock RC: estimated on Metal4 and Metal5, the tree had more skew.
+# The clock gates stay on the builder's macro tree, which it balances against
+# the registers. Left to itself, it clusters them across up to 1.6 mm;
+# clusters of 150 um keep them close. Clock wires are estimated with the
+# platform's correlated clock RC: estimated on Metal4 and Metal5, the tree
+# had more skew.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -26,6 +30,11 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # REGISTERS ON TRUNK NETS
 # Each gets a leaf buffer of its own (flow/cts/trunk_sinks.tcl).
 isolate_trunk_sinks $::env(CTS_TRUNK_SINK_BUFFER)
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each on a buffer beside a leaf buffer near it; the leaf's input net keeps
+# to Liberty's fanout limit, the same 8 as the leaf clusters.
+attach_sram_clocks $sram_clock_pins clk_core $::env(CTS_CLUSTER_SIZE)
 
 # CONSTRAINTS WITH THE TREE
 # Sourced again: clocks propagate, and the port budgets count from the
