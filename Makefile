@@ -192,13 +192,30 @@ $(STAMPS)/skew: $(FLOW_DIR)/eco.odb FORCE
 $(FLOW_DIR)/skew.odb: $(STAMPS)/skew
 	$(OPENROAD) -log $(LOGS)/skew.log flow/route/skew.tcl
 
+# SRAM OUTPUT LOADS ON THE ROUTED DATABASE
+LOADS_VARS := DONT_USE SDC_FLOW MACRO_OUTPUT_CAP ECO_CAP_MARGIN LOADS_BUFFER MACRO_HALO ECO_REROUTE \
+  EXTRACT_RULES CUT_OHMS RC_CORNER_SCALE FILL_CELLS ANTENNA_CELL ANTENNA_MARGIN GRT_SIGNAL_LAYERS GRT_CLOCK_LAYERS \
+  DRT_END_ITER DRT_REPAIR_ROUNDS
+export MACRO_OUTPUT_CAP LOADS_BUFFER
+
+.PHONY: loads
+loads: $(FLOW_DIR)/loads.odb
+
+$(STAMPS)/loads: $(FLOW_DIR)/skew.odb FORCE
+	@$(STAMP) $@ $(call settings,$(LOADS_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/skew.odb $(FLOW_DIR)/skew_after.spef flow/route/loads.tcl flow/route/eco_nets.tcl flow/route/eco_route.tcl \
+	  flow/route/extract.tcl $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
+
+$(FLOW_DIR)/loads.odb: $(STAMPS)/loads
+	$(OPENROAD) -log $(LOGS)/loads.log flow/route/loads.tcl
+
 # FINAL AND GDS
 # The whole chain from a clean checkout is 'make final gds measure'.
 # final.odb comes with final.def, final.v, final_pwr.v, final.sdc and
 # final.spef.
 # FINAL_SOURCE is the routed database that the final stage starts from:
 # the flight revision names its ECO's.
-FINAL_SOURCE ?= $(FLOW_DIR)/skew.odb
+FINAL_SOURCE ?= $(FLOW_DIR)/loads.odb
 FINAL_VARS := SDC_FLOW FILL_CELLS EXTRACT_RULES CUT_OHMS RC_CORNER_SCALE
 export FINAL_SOURCE
 GDS_VARS   := DESIGN GDS_ALLOW_EMPTY

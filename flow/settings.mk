@@ -127,6 +127,14 @@ SKEW_HOLD_RESERVE := 0.10
 SKEW_BUFFER       := sg13g2_buf_2
 SKEW_MAX_DEPTH    := 3
 
+# SRAM OUTPUT LOADS ON THE ROUTED DATABASE
+# The SRAMs' Liberty limits every output to 0.064 pF at every corner, and
+# repair_design does not buffer a net that a macro drives
+# (flow/route/loads.tcl). Nets over the limit less ECO_CAP_MARGIN get an
+# sg13g2_buf_4 in front of the pin.
+MACRO_OUTPUT_CAP := 0.064
+LOADS_BUFFER     := sg13g2_buf_4
+
 # FINAL AND GDS
 # The GDS merges the kit's standard-cell and SRAM layouts; the SRAMs' empty
 # bit-kit cells are theirs.
