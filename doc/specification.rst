@@ -305,6 +305,144 @@ Timing budgets
    * - clock-domain crossings
      - at most 7.5 ns, latency ignored, no hold check
 
+Floorplan
+---------
+
+The outline is fixed at RTL freeze (RTL of commit 6da1e56). The core area is the macro area plus the standard-cell area of the scan netlist before the clock tree, divided by a starting utilisation of 0.56. At the freeze that is (584,030 + 1,398,289 um2) / 0.56 = 3,539,855 um2, which ``flow/settings.mk`` holds as ``CORE_AREA_UM2``. ``flow/floorplan/outline.tcl`` makes it a 1.6:1 east-west rectangle with the height in whole 3.78 um rows and the width in whole 0.48 um sites. The core is 2,376.96 x 1,489.32 um (394 rows of 4,952 CoreSite sites, 3,540,054 um2, 1.596:1). Utilisation, counted as cells and macros over the core, is 56.0% at the outline (run r4_place), 57.9% placed (run r7) and 63.3% routed (run r9_route).
+
+The core margin is 20 um, rounded up to the site grid and to whole rows so that tracks and rows share the die's origin. It is 20.16 um east and west and 22.68 um north and south, and it holds the supply ring. The die is 2,417.28 x 1,534.68 um.
+
+We place the seven SRAMs along the north and south edges with their pins facing the logic (``flow/floorplan/macros.py``). Every SRAM signal pin lies on the macro's bottom edge, so R0 faces the pins south and MX faces them north. The decisions:
+
+- Bank B (HT2, HT3) on the north edge in R0, 40 um apart (two halos). Only the refill reads bank B, at the same edge as it reads the next-pointer store and the latency table, so the three stay together in the north.
+- NP0, NP1 and LT in one centred row in R0, whose top edge lies one 100 um channel below bank B. NP0 and NP1 are 40 um apart. NP1 and LT are 120 um apart, which leaves a gap for bank B's read data on its way south to the array.
+- Standard-cell rows in bank B's channel for the capture flops of bank B's read data (design review, DR-10). As placed, the channel is 101.17 um high and holds 15 rows (56.70 um) between the halos.
+- Bank A (HT0, HT1) on the south edge, flipped (MX) to face north, 160 um apart for the clock, reset and scan pins. Bank A's reads feed the dispatch port, whose pins take the lower part of the east edge.
+- A halo of 20 um round every macro, with the rows cut inside it.
+- Soft blockages keep the global placer out of both mouths of bank B's channel, out of the gap between NP1 and LT, and out of the pin gap between HT0 and HT1.
+
+HT0 to HT3 are 784.48 x 118.78 um, NP0 and NP1 419.95 x 136.97 um, and LT 702.83 x 136.97 um. Their places in run r13, in die coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left to upper right (um)
+   * - HT2
+     - R0
+     - (404.16, 1391.04) to (1188.64, 1509.82)
+   * - HT3
+     - R0
+     - (1228.32, 1391.04) to (2012.80, 1509.82)
+   * - NP0
+     - R0
+     - (357.12, 1152.90) to (777.07, 1289.87)
+   * - NP1
+     - R0
+     - (816.96, 1152.90) to (1236.91, 1289.87)
+   * - LT
+     - R0
+     - (1356.48, 1152.90) to (2059.31, 1289.87)
+   * - HT0
+     - MX
+     - (344.16, 22.68) to (1128.64, 141.46)
+   * - HT1
+     - MX
+     - (1288.32, 22.68) to (2072.80, 141.46)
+
+``flow/floorplan/pins.tcl`` spreads each group of ports evenly along its span in port order, each pin on a track of its layer. The east and west spans face the open core between bank A's halo and the pointer row's halo. No signal pin is on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer and span in run r13 (um)
+   * - west
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data`` (130 pins)
+     - Metal3, y 161.46 to 1,132.90
+   * - east, lower
+     - ``dsp_valid``, ``dsp_ready``, ``dsp_data`` (130 pins), near bank A
+     - Metal3, y 161.46 to 895.69
+   * - east, upper
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_data`` (42 pins), near the latency table
+     - Metal3, y 895.69 to 1,132.90
+   * - south
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``clk_host``, ``clk_core``, ``rst_n``, ``scan_out`` (21 pins), clocks in the middle
+     - Metal4, x 1,148.64 to 1,268.32, between HT0 and HT1
+
+Routing layers and placement density:
+
+- Signals stay on Metal1 to Metal5, with Metal5 the top signal layer of the sign-off limits. The global router takes Metal2 to Metal5 for signals and clocks, and Metal1 holds the cells' pins and the rails. TopMetal1 carries the grid and TopMetal2 is left to the chip.
+- Tracks on Metal1 to Metal5 are at a 0.48 um pitch in x and 0.42 um in y from the die's origin, where the cells' pins lie, since the kit's own track offsets miss them. TopMetal1 and TopMetal2 keep the kit's tracks.
+- Global route reduces Metal2 by 0.65, Metal3 by 0.5, and Metal4 and Metal5 by 0.15 each, which keeps detailed routing short at this size. Run r7 ended global route with overflow 0 at 56.9% use of Metal2 and 57.7% of Metal3.
+- Global placement is timing-driven at a target density of the uniform density plus 0.10, so that free sites stay spread through the core for the repairs and the hold ECO. In run r4_place the uniform density was 0.570 and the target 0.670.
+- The floorplan check (``flow/check/floorplan_targets.py``) holds the placed design to an aspect within 1% of 1.6:1, utilisation from 54% to 62%, the orientations above, bank B within one row of the north edge, bank A on the south edge, a bank B channel of at least 100 um, no cell but macro ties in a halo, every signal pin on its edge and on Metal2 to Metal5, and grid layers that include Metal5 and TopMetal1 but not TopMetal2.
+
+Power grid
+----------
+
+``flow/floorplan/pdn.tcl`` builds a core grid and an SRAM grid on VDD and VSS. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins join VDD and their ``VSS!`` pins join VSS.
+
+- Rails on Metal1, 0.44 um wide, following every row and extended to the ring.
+- Vertical TopMetal1 stripes 5.0 um wide at a 60.0 um pitch and a 20.0 um offset, extended to the ring, with a via stack down to the Metal1 rails at every crossing.
+- A ring on Metal5 and TopMetal1, 5.0 um wide with 2.0 um spacing, 4.0 um outside the core, inside the core margin.
+- Over each SRAM, with a 2.0 um halo, Metal5 stripes 2.0 um wide at a 15.0 um pitch and a 4.0 um offset. They cross the macro's upright Metal4 supply pins and join them to the TopMetal1 stripes above.
+- The block's supply pins are the grid's TopMetal1 shapes. TopMetal2 carries nothing and is left to the chip.
+
+The core has no Metal5 stripes today. pdngen stops with PDN-0179 when Metal5 stripes lie over the rails, since they block the rails' via stacks to TopMetal1, so Metal5 carries supply only in the ring and over the SRAMs. This falls short of the plan's stripes on Metal5 and TopMetal1 and remains open. The rails take their current at every TopMetal1 stripe.
+
+The static drop limit is 3% per rail. Sign-off's IR check in run r9_full measured a worst drop of 0.71 mV (0.06% of 1.2 V) on VSS and 0.53 mV (0.04%) on VDD.
+
+Clocking
+--------
+
+Both clocks enter on the south edge and are asynchronous to each other:
+
+- clk_host, 8.0 ns (125 MHz) in the functional mode, clocks the command port, the command FIFO's storage and write pointer, and the synchronisers into its domain.
+- clk_core, 7.5 ns (133.3 MHz) in the functional mode, clocks the rest of the block.
+- In the scan shift mode both clocks run at 40 ns (25 MHz) with ``test_mode``, ``scan_en`` and ``rst_n`` held at 1.
+
+The constraints (``flow/sdc``) and the base sign-off limits give every clock 0.225 ns of setup uncertainty and 0.040 ns of hold uncertainty in both modes, and 0.060 ns of hold uncertainty in the flight revision. Cell and net delays carry 5% derates (0.95 early, 1.05 late). The constraints drive each clock port, like every input, from an ``sg13g2_buf_4``. Clocks are ideal before the tree and propagated after it. The crossings between the clocks are bounded as listed under "Timing budgets".
+
+The RTL instantiates its own clock gates, 176 of them in the synthesised netlist (run r4_place), each an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``.
+
+The clock tree (``flow/cts/cts.tcl``, settings in ``flow/settings.mk``):
+
+- Buffers ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with ``sg13g2_buf_16`` at the root.
+- Leaf clusters of at most 8 sinks within a 60 um diameter, since Liberty's fanout limit of 8 binds clock nets too, and trunk buffers every 100 um.
+- The SRAM clock pins and the clock gates stay on the builder's macro tree, which it balances against the registers, in clusters of at most 150 um diameter. Left unbounded, the builder clustered them across up to 1.6 mm and clocked an SRAM 0.46 ns after the registers' mean at global route.
+- No non-default rule, since with one the timing repair after the tree stops on ODB-0445.
+- A register that the builder leaves on a trunk net gets an ``sg13g2_buf_4`` of its own beside it (``flow/cts/trunk_sinks.tcl``). In run r6 one such clock pin saw 235 ps at typical against sign-off's 150 ps.
+- After the tree the flow reads its constraints again, so that the clocks propagate and the port budgets count from the registers' mean clock arrival.
+
+After routing, the useful-skew stage clocks a few registers later, as described under "Closure on the routed database". The final database of run r9_route has 3,031 clock buffers, and every clock pin meets sign-off's 150 ps slew at typ_1p20V_25C (run r9_full). Insertion delay and skew in run r9_route, on the final database with flow extraction, taken midway between the early and late arrival so that the derates cancel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Insertion, slow_1p08V_125C (min / mean / max)
+     - Skew, slow_1p08V_125C
+     - Insertion, fast_1p32V_m40C (min / mean / max)
+     - Skew, fast_1p32V_m40C
+   * - clk_core registers (9,077 pins)
+     - 2.643 / 2.824 / 3.031 ns
+     - 0.389 ns
+     - 1.167 / 1.238 / 1.363 ns
+     - 0.195 ns
+   * - clk_core SRAM clock pins (10)
+     - 2.789 / 2.857 / 2.991 ns
+     - -0.035 to +0.167 ns from the register mean
+     - 1.229 / 1.259 / 1.329 ns
+     - -0.010 to +0.091 ns from the register mean
+   * - clk_host registers (1,174 pins)
+     - 1.695 / 1.836 / 1.903 ns
+     - 0.208 ns
+     - 0.748 / 0.822 / 0.854 ns
+     - 0.106 ns
+
 Closure on the routed database
 ------------------------------
 
