@@ -73,8 +73,10 @@ set start_slow [llength $left_over]
 puts [format "flight pass $pass: start setup %.3f ns, hold %.3f ns, %d nets over 0.6 ns" $start_setup $start_hold $start_slow]
 
 # REPAIRS
-# Transition first, since a sharper edge also moves hold; then hold. The
-# repairs stop short of setup violations by themselves.
+# Transition first, since a sharper edge also moves hold; then setup, since
+# the transition repair's buffer chains slow the paths that they sit on; then
+# hold, which stops short of setup violations by itself. Setup is repaired
+# by sizing and buffering alone, so that no cell of the base goes.
 set before [eco_cell_states]
 set pins_before [eco_net_pins]
 global_route -start_incremental
@@ -102,6 +104,8 @@ if {$pass > 1} {
   puts "flight pass $pass: $forced nets left over 0.6 ns get a buffer beside their driver"
 }
 repair_design -slew_margin $::env(FLIGHT_SLEW_MARGIN) -cap_margin $::env(FLIGHT_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(FLIGHT_SETUP_MARGIN) -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(FLIGHT_HOLD_MARGIN) -verbose
 
 # PLACEMENT
