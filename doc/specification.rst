@@ -387,13 +387,14 @@ Power grid
 
 - Rails on Metal1, 0.44 um wide, following every row and extended to the ring.
 - Vertical TopMetal1 stripes 5.0 um wide at a 60.0 um pitch and a 20.0 um offset, extended to the ring, with a via stack down to the Metal1 rails at every crossing.
+- Horizontal Metal5 stripes 1.0 um wide over the standard cells, VSS and VDD alternating every 26.46 um (a pitch of 52.92 um a supply), joined to every TopMetal1 stripe of their net. Each lies half a row (1.89 um) from the nearest rail, so it crosses no rail and stays clear of the rails' via stacks. They take 5.4% of Metal5's routing resource at global route (run r14).
 - A ring on Metal5 and TopMetal1, 5.0 um wide with 2.0 um spacing, 4.0 um outside the core, inside the core margin.
 - Over each SRAM, with a 2.0 um halo, Metal5 stripes 2.0 um wide at a 15.0 um pitch and a 4.0 um offset. They cross the macro's upright Metal4 supply pins and join them to the TopMetal1 stripes above.
 - The block's supply pins are the grid's TopMetal1 shapes. TopMetal2 carries nothing and is left to the chip.
 
-The core has no Metal5 stripes today. pdngen stops with PDN-0179 when Metal5 stripes lie over the rails, since they block the rails' via stacks to TopMetal1, so Metal5 carries supply only in the ring and over the SRAMs. This falls short of the plan's stripes on Metal5 and TopMetal1 and remains open. The rails take their current at every TopMetal1 stripe.
+Metal5 stripes that lie over the rails stop pdngen with PDN-0179, since they block the rails' via stacks to TopMetal1, so the stripes sit between the rails. The rails take their current at every TopMetal1 stripe. The floorplan check holds the grid to Metal5 stripes of each supply over the standard cells at most 60 um apart.
 
-The static drop limit is 3% per rail. Sign-off's IR check in run r9_full measured a worst drop of 0.71 mV (0.06% of 1.2 V) on VSS and 0.53 mV (0.04%) on VDD.
+The static drop limit is 3% per rail. Sign-off's IR check in run r14_base measured a worst drop of 0.71 mV (0.06% of 1.2 V) on VSS and 0.57 mV (0.05%) on VDD, both beside NP0's west edge.
 
 Clocking
 --------
@@ -412,12 +413,13 @@ The clock tree (``flow/cts/cts.tcl``, settings in ``flow/settings.mk``):
 
 - Buffers ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with ``sg13g2_buf_16`` at the root.
 - Leaf clusters of at most 8 sinks within a 60 um diameter, since Liberty's fanout limit of 8 binds clock nets too, and trunk buffers every 100 um.
-- The SRAM clock pins and the clock gates stay on the builder's macro tree, which it balances against the registers, in clusters of at most 150 um diameter. Left unbounded, the builder clustered them across up to 1.6 mm and clocked an SRAM 0.46 ns after the registers' mean at global route.
+- The clock gates stay on the builder's macro tree, which it balances against the registers, in clusters of at most 150 um diameter. Left unbounded, the builder clustered its sinks across up to 1.6 mm and clocked an SRAM 0.46 ns after the registers' mean at global route.
+- The SRAM clock pins are on the register tree (``flow/cts/sram_clocks.tcl``). They are taken off the clock before the tree is built. Once it stands, each pin gets a buffer of the leaf buffers' size beside the leaf buffer of the register tree nearest to it whose input net has fewer than 8 loads, on that input net. An SRAM is then clocked one stage down the same tree as its capture flops. On the builder's macro tree the SRAMs had been clocked from 0.035 ns before to 0.167 ns after the registers' mean at slow_1p08V_125C (run r9_route).
 - No non-default rule, since with one the timing repair after the tree stops on ODB-0445.
 - A register that the builder leaves on a trunk net gets an ``sg13g2_buf_4`` of its own beside it (``flow/cts/trunk_sinks.tcl``). In run r6 one such clock pin saw 235 ps at typical against sign-off's 150 ps.
 - After the tree the flow reads its constraints again, so that the clocks propagate and the port budgets count from the registers' mean clock arrival.
 
-After routing, the useful-skew stage clocks a few registers later, as described under "Closure on the routed database". The final database of run r9_route has 3,031 clock buffers, and every clock pin meets sign-off's 150 ps slew at typ_1p20V_25C (run r9_full). Insertion delay and skew in run r9_route, on the final database with flow extraction, taken midway between the early and late arrival so that the derates cancel:
+After routing, the useful-skew stage clocks a few registers later where setup needs it, as described under "Closure on the routed database". The final database of run r14 has 3,011 clock buffers, and every clock pin meets sign-off's 150 ps slew at typ_1p20V_25C (run r14_base). Insertion delay and skew in run r14, on the final database with flow extraction, taken midway between the early and late arrival so that the derates cancel:
 
 .. list-table::
    :header-rows: 1
@@ -428,25 +430,28 @@ After routing, the useful-skew stage clocks a few registers later, as described 
      - Insertion, fast_1p32V_m40C (min / mean / max)
      - Skew, fast_1p32V_m40C
    * - clk_core registers (9,077 pins)
-     - 2.643 / 2.824 / 3.031 ns
-     - 0.389 ns
-     - 1.167 / 1.238 / 1.363 ns
-     - 0.195 ns
+     - 2.484 / 2.670 / 3.021 ns
+     - 0.537 ns
+     - 1.089 / 1.167 / 1.303 ns
+     - 0.214 ns
    * - clk_core SRAM clock pins (10)
-     - 2.789 / 2.857 / 2.991 ns
-     - -0.035 to +0.167 ns from the register mean
-     - 1.229 / 1.259 / 1.329 ns
-     - -0.010 to +0.091 ns from the register mean
+     - 2.620 / 2.669 / 2.779 ns
+     - -0.050 to +0.109 ns from the register mean
+     - 1.139 / 1.171 / 1.247 ns
+     - -0.028 to +0.080 ns from the register mean
    * - clk_host registers (1,174 pins)
-     - 1.695 / 1.836 / 1.903 ns
-     - 0.208 ns
-     - 0.748 / 0.822 / 0.854 ns
-     - 0.106 ns
+     - 1.666 / 1.791 / 1.863 ns
+     - 0.197 ns
+     - 0.730 / 0.797 / 0.831 ns
+     - 0.101 ns
 
+With the SRAMs on the builder's macro tree (run r9_route) the clk_core registers spread over 0.389 ns at slow_1p08V_125C (2.643 to 3.031 ns). With the SRAMs on the register tree the latest registers arrive as before and the earliest 0.16 ns sooner, so the spread is 0.537 ns. Setup and hold are met with it in both modes at every corner (run r14_base).
 Closure on the routed database
 ------------------------------
 
-Two scripted stages follow detailed routing in the base revision. The repair (``flow/route/eco.tcl``) reads the routed database's extraction, repairs transition, capacitance, setup and hold with margins, and reroutes only the nets that it changed, together with every SRAM and port net. The useful-skew stage (``flow/route/skew.tcl``) then reads the extraction again and clocks a register later when its input path is still under 0.05 ns at slow_1p08V_125C and its fan-out and input hold have room: the register's clock pin moves from the leaf net to a buffer of its own. Hold keeps 0.10 ns at fast_1p32V_m40C, which covers the flight revision's 20 ps of extra hold uncertainty.
+Three scripted stages follow detailed routing in the base revision. The repair (``flow/route/eco.tcl``) reads the routed database's extraction, repairs transition, capacitance, setup and hold with margins, and reroutes only the nets that it changed, together with every SRAM and port net. The useful-skew stage (``flow/route/skew.tcl``) then reads the extraction again and clocks a register later when its input path is still under 0.05 ns at slow_1p08V_125C and its fan-out and input hold have room: the register's clock pin moves from the leaf net to a buffer of its own. Hold keeps 0.10 ns at fast_1p32V_m40C, which covers the flight revision's 20 ps of extra hold uncertainty.
+
+The SRAM output load stage (``flow/route/loads.tcl``) reads the extraction once more and puts an ``sg13g2_buf_4`` in front of every SRAM output whose net exceeds 80% of the SRAMs' 0.064 pF limit at slow_1p08V_125C with max RC. The repair leaves nets that a macro drives alone, and in run r14 two of HT1's read-data nets, whose capture flops the placer had put 220 um from the pins, came to 66.7 and 66.4 fF. The stage buffered 10 nets, after which the worst of those pins drives 10.2 fF (run r14).
 
 Flight revision
 ---------------
@@ -476,32 +481,32 @@ The table holds every requirement that can be checked, every risk that the requi
      - State
    * - clk_core
      - 133.3 MHz (7.5 ns) setup at the slow corner with OCV.
-     - Sign-off timing, run r9_full
-     - met, +0.070 ns worst setup slack at slow_1p08V_125C with max RC in run r9_full
+     - Sign-off timing, run r14_base
+     - met, +0.143 ns worst setup slack at slow_1p08V_125C with max RC in run r14_base
    * - clk_host
      - 125 MHz (8.0 ns), asynchronous, on the FIFO write side only.
-     - Placed timing, run r4_place, and sign-off timing, run r6_full
-     - met, +2.22 ns worst setup slack at slow_1p08V_125C at placement, and no clk_host path is among the failing setup paths in run r6_full
+     - Placed timing, run r4_place, and sign-off timing, run r14_base
+     - met, +2.81 ns worst clk_host setup slack at slow_1p08V_125C with max RC in run r14_base
    * - Scan shift
      - 25 MHz (40 ns) on both clocks in the shift mode.
-     - Sign-off timing of the shift mode, run r6_full
-     - met, +5.12 ns worst setup slack at slow_1p08V_125C in the shift mode in run r6_full
+     - Sign-off timing of the shift mode, run r14_base
+     - met, +28.39 ns worst clk_core setup slack at slow_1p08V_125C in the shift mode in run r14_base
    * - Setup uncertainty
      - 225 ps on every clock.
      - Flow and sign-off constraints, run r4_place
      - met, 0.225 ns is in run r4_place's setup figures
    * - Hold, base
      - Hold met with 40 ps uncertainty at the fast corner.
-     - Sign-off timing, run r6_full
-     - met, no hold endpoint failing at fast_1p32V_m40C with 40 ps in run r6_full
+     - Sign-off timing, run r14_base
+     - met, +0.029 ns worst hold slack at fast_1p32V_m40C with min RC and 40 ps in run r14_base
    * - Hold, flight
      - Hold met with 60 ps uncertainty at the fast corner after the ECO.
      - Flight ECO sign-off
      - met, no hold endpoint failing at any corner with 60 ps in run r12_full, worst +0.014 ns at fast_1p32V_m40C (flow extraction, run r12_flight), from -0.003 ns on the base
    * - Transition, base
      - At most 1.0 ns on core nets.
-     - Sign-off electrical check, run r9_full
-     - met, no pin over its slew, capacitance or fanout limit in run r9_full
+     - Sign-off electrical check, run r14_base
+     - met, no pin over its slew, capacitance or fanout limit in run r14_base, after the SRAM output load stage buffered 10 read-data nets; the first sign-off of run r14 failed on two HT1 read-data pins at 66.7 and 66.4 fF against 64 fF
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
      - Flight ECO sign-off
@@ -512,16 +517,16 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, hold buffers 1.49% of the standard-cell area in run r12_flight
    * - Input delay
      - Command port 3.2 ns of clk_host and completion port 3.4 ns of clk_core.
-     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r6_full
-     - met, no port path is among the failing setup paths at slow_1p08V_125C with max RC in run r6_full
+     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r14_base
+     - met, no setup or hold endpoint fails in either mode at any corner in run r14_base
    * - Output delay
      - Dispatch port 3.8 ns of clk_core.
-     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r6_full
-     - met, no port path is among the failing setup paths at slow_1p08V_125C with max RC in run r6_full
+     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r14_base
+     - met, no setup or hold endpoint fails in either mode at any corner in run r14_base
    * - Modes
      - Functional and scan shift modes, with full scan and clock gating.
-     - Sign-off timing in both modes, run r6_full
-     - open, setup -0.91 ns in the functional mode and +5.12 ns in the shift mode at slow_1p08V_125C with max RC in run r6_full
+     - Sign-off timing in both modes, run r14_base
+     - met, setup +0.143 ns in the functional mode and +28.39 ns in the shift mode at slow_1p08V_125C with max RC, hold met in both modes at every corner in run r14_base
    * - Outline
      - Rectangle of 1.6:1 east-west from a 56% starting utilisation.
      - Floorplan check (``make check-floorplan``), run r4_place
@@ -532,12 +537,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, no signal pin off its planned edge in run r4_place
    * - Layers
      - Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip.
-     - Sign-off routing and grid checks, run r6_full
-     - met, signal wire on Metal2 (1,135,591 um), Metal3 (2,052,671 um), Metal4 (1,129,699 um) and Metal5 (1,581,103 um) and none on TopMetal1 or TopMetal2, with the grid check and the routing check's 'inside' and top-layer items passing in run r6_full
+     - Sign-off routing and grid checks, run r14_base, and the floorplan check, run r14
+     - met, signal wire on Metal2 (1,140,712 um), Metal3 (2,029,901 um), Metal4 (1,123,267 um) and Metal5 (1,574,724 um) and none on TopMetal1 or TopMetal2, with the grid check and the routing check's 'inside' and top-layer items passing in run r14_base; Metal5 stripes of each supply over the standard cells at most 52.9 um apart (run r14; runs r1 to r13 had Metal5 only in the ring and over the SRAMs)
    * - IR drop
      - Static drop at most 3% per rail.
-     - Sign-off IR check, run r6_full
-     - met, 0.06% (0.71 mV) static drop against the 3% limit in run r9_full
+     - Sign-off IR check, run r14_base
+     - met, 0.06% (0.71 mV, VSS) static drop against the 3% limit in run r14_base
    * - Admission rate
      - One admission every 2 cycles, sustained.
      - Bench run ``workload`` (``admit_interval``)
@@ -552,16 +557,16 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, 5 cycles against the limit of 6
    * - Busy-until update
      - The 24-bit compare-select and add completes in one cycle.
-     - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r6_full
-     - met, +0.26 ns on the predictor keys at slow_1p08V_125C at placement, and no predictor key is among the failing setup paths in run r6_full
+     - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r14_base
+     - met, +0.26 ns on the predictor keys at slow_1p08V_125C at placement, and no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
    * - Scan
      - Full scan in eight chains, none mixing clocks, within 10% in length.
-     - Scan report and floorplan check, run r4_place, and ``make gate-checks`` on run r6_route's final netlist
-     - met, 7 chains of 1,295 to 1,296 flops on clk_core and 1 of 1,174 on clk_host (9.4% spread) in run r6_route's final netlist
+     - Scan report and floorplan check, run r14, and ``make gate-checks`` on run r14's final netlist
+     - met, 7 chains of 1,295 to 1,296 flops on clk_core and 1 of 1,174 on clk_host (9.4% spread) in run r14's final netlist
    * - Gate-level checks
      - A scan flush passes through every chain, and no control output is unknown after reset.
-     - ``make gate-checks`` on run r6_route's final netlist
-     - met on run r6_route's final netlist, with the flush passing on all 8 chains, the four-state reset check passing and both broken variants of each failing
+     - ``make gate-checks`` on run r14's final netlist
+     - met on run r14's final netlist, with the flush passing on all 8 chains, the four-state reset check passing and both broken variants of each failing
    * - ECO limits
      - Under 3% of instances added or resized, no cell moved over 20 um, setup non-negative at the slow corner.
      - Flight ECO target check (``make flight-targets``) and flight sign-off timing, runs r12_flight and r12_full
@@ -572,12 +577,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r12_full
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
-     - Run r6_route
-     - miss, 111,169 cells without fillers after routing in run r9_route at N_DIES = 24, the lowest value allowed
+     - Run r14
+     - miss, 110,801 cells without fillers after routing in run r14 at N_DIES = 24, the lowest value allowed
    * - Size check
      - The sign-off size check compares the synthesised logic cells with its own bar.
-     - Sign-off check ``size``, run r6_full
-     - met, 89,017 logic cells and 97,782 synthesised cells in run r6_full
+     - Sign-off check ``size``, run r14_base
+     - met, 89,017 logic cells (at most 93,000) and 97,782 synthesised cells in run r14_base
    * - Bench
      - The self-checking testbench passes on the RTL.
      - Sign-off check ``bench``
@@ -596,28 +601,28 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, 30 of 30 and 19 of 20 in control logic caught, the survivor being ``u_refill.copy1_ok`` stuck at 1 in the next-pointer copy select, which no port can corrupt
    * - Gate-level bench
      - The bench passes on the synthesised and final netlists.
-     - Sign-off check ``gatesim``, run r6_full
-     - met, every bench run passes on the synthesised and final netlists in run r6_full
+     - Sign-off check ``gatesim``, run r14_base
+     - met, every bench run passes on the synthesised and final netlists in run r14_base
    * - Equivalence
      - The final netlist is proved equal to the synthesised netlist and the RTL.
-     - Sign-off checks ``equiv`` and ``rtl``, run r6_full
-     - met, both checks pass on the final netlist in run r6_full
+     - Sign-off checks ``equiv`` and ``rtl``, run r14_base
+     - met, both checks pass on the final netlist in run r14_base, with 2 of 32,595 compare points of the RTL check resting on 20,000 random cycles
    * - Crossings
      - Every crossing has a listed scheme, and the netlist has no structural fault.
-     - Sign-off checks ``crossings`` and ``structure``, run r6_full
-     - met, both checks pass on the final netlist in run r6_full
+     - Sign-off checks ``crossings`` and ``structure``, run r14_base
+     - met, both checks pass on the final netlist in run r14_base
    * - Clock tree
      - Clocks are propagated through a built tree.
-     - Sign-off check ``clocks``, run r9_full
-     - met, every clock pin under 150 ps at typ_1p20V_25C, with clock skew 0.389 ns over the clk_core registers at slow_1p08V_125C (flow extraction, run r9_route)
+     - Sign-off check ``clocks``, run r14_base
+     - met, every clock pin under 150 ps at typ_1p20V_25C, with the SRAM clock pins on the register tree (-0.050 to +0.109 ns from the register mean) and clock skew 0.537 ns over the clk_core registers at slow_1p08V_125C (flow extraction, run r14)
    * - Routing
      - Every net routed with no open, short or antenna violation.
-     - Sign-off checks ``routing`` and ``antenna``, run r6_full
-     - met, no router marker and no antenna violation in run r6_full
+     - Sign-off checks ``routing`` and ``antenna``, run r14_base
+     - met, no router marker and no antenna violation in run r14_base
    * - Extracted timing
      - Setup and hold in both modes at both corners with extracted parasitics and 5% OCV.
-     - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r6_full
-     - met, setup +0.070 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r9_full
+     - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r14_base
+     - met, setup +0.143 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r14_base
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
      - Sign-off checks ``drc`` and ``lvs``, run r6_full
@@ -628,16 +633,16 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, SIGNOFF PASS for both revisions in run r13 (r13_base, r13_flight), built by one command from a clean checkout of 5c827b6
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
-     - Placed timing of the selection, run r4_place, and sign-off timing, run r6_full
-     - met, the final stage is not among the failing setup endpoints at slow_1p08V_125C with max RC in run r6_full
+     - Placed timing of the selection, run r4_place, and sign-off timing, run r14_base
+     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
    * - Risk, fan-out
      - The timestamp and the class targets fan out to every predictor.
-     - Placed timing of the predictor keys, run r4_place, and sign-off timing, run r6_full
-     - met, +0.26 ns at slow_1p08V_125C at placement, and no predictor key is among the failing setup paths in run r6_full
+     - Placed timing of the predictor keys, run r4_place, and sign-off timing, run r14_base
+     - met, +0.26 ns at slow_1p08V_125C at placement, and no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
    * - Risk, refill
      - The head-refill path runs from the macros across the block to the array.
-     - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r6_full
-     - met, the refill choice holds the worst setup path, +0.070 ns from u_refill.count to u_refill.start_tag at slow_1p08V_125C with max RC in run r9_full, after useful skew on start_tag[1] and start_entry[1] (-0.022 ns in run r8_full)
+     - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r14_base
+     - met, the refill choice holds the worst setup path, +0.143 ns from u_refill.count to u_refill.start_entry at slow_1p08V_125C with max RC in run r14_base, where the useful-skew stage found no endpoint under its target (-0.022 ns before useful skew in run r8_full)
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
      - Utilisation report, run r6_route, flight ECO record
@@ -660,8 +665,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, passes on the RTL of 6da1e56
    * - DR-5
      - The die just admitted cannot win the next slot.
-     - Bench run ``one_die``, placed timing of the selection, run r7, and sign-off timing, run r9_full
-     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r9_full
+     - Bench run ``one_die``, placed timing of the selection, run r7, and sign-off timing, run r14_base
+     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
    * - DR-6
      - The single-die refill rate was overstated.
      - Bench run ``one_die`` (``one_die_interval``)
@@ -676,12 +681,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, both pass on the RTL of 6da1e56
    * - DR-9
      - The core was sized at 69% utilisation.
-     - Utilisation report and global route, runs r7 and r9_route
-     - met, 63.3% utilisation after routing in run r9_route and global-route overflow 0 (Metal2 56.9%, Metal3 57.7%, run r7)
+     - Utilisation report and global route, run r14
+     - met, 63.0% utilisation after routing and global-route overflow 0 (Metal2 56.7%, Metal3 57.9%, Metal5 29.1% with the core's Metal5 stripes) in run r14
    * - DR-10
      - Bank B faced a channel with no rows.
-     - Placed timing of bank B's reads, run r7, and sign-off timing and electrical check, run r9_full
-     - met, no setup path fails at slow_1p08V_125C with max RC in run r9_full, and no pin is over its slew or capacitance limit
+     - Placed timing of bank B's reads, run r7, and sign-off timing and electrical check, run r14_base
+     - met, no setup path fails at slow_1p08V_125C with max RC in run r14_base, and no pin is over its slew or capacitance limit
    * - SR-1
      - An admission hid the other dies of its group for one slot.
      - Bench run ``order``
@@ -692,8 +697,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, both pass on the RTL of 6da1e56
    * - SR-3
      - A registered ``dsp_ready`` cannot tell whether the word on the port moved.
-     - Bench run ``backpressure``, placed port timing, run r4_place, and sign-off timing, run r6_full
-     - met, ``dsp_ready`` to the dispatch queue is not among the failing setup paths at slow_1p08V_125C with max RC in run r6_full
+     - Bench run ``backpressure``, placed port timing, run r4_place, and sign-off timing, run r14_base
+     - met, ``dsp_ready`` to the dispatch queue has +1.80 ns of setup slack at typ_1p20V_25C and no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
    * - SR-4
      - The correction subtracted the table's current p.
      - Model test, bench run ``order``
