@@ -459,7 +459,7 @@ Flight revision
 The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in three passes, each on the extraction of the database before it:
 
 - from the second pass on, give every net that the pass before left over 0.6 ns on its extraction an ``sg13g2_buf_4`` beside its driver, since its routed wire is longer than the repair's estimate;
-- repair transition to 10% (first pass) or 15% (later passes) under 0.6 ns, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only;
+- repair transition to 10% (first pass) or 15% (later passes) under 0.6 ns, then setup to 0.15 ns at slow_1p08V_125C, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only (the transition repair's buffer chains on the timestamp fan-out left -0.174 ns of setup after the second pass of run r14 before the setup repair was added);
 - legalise the resized cells of the base within 18 um and two rows of where they stood in the base (every move under 20 um), the other cells locked and the added cells parked outside the core;
 - where the rows are too full, let the unchanged cells but the clock tree's make room within the same bounds, and undo the resizes near any cell that still finds no site, buffering those nets instead;
 - place the added cells wherever the rows have room, and reroute the nets of every added, resized or moved cell and every SRAM and port net.
@@ -501,20 +501,20 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, +0.029 ns worst hold slack at fast_1p32V_m40C with min RC and 40 ps in run r14_base
    * - Hold, flight
      - Hold met with 60 ps uncertainty at the fast corner after the ECO.
-     - Flight ECO sign-off
-     - met, no hold endpoint failing at any corner with 60 ps in run r12_full, worst +0.014 ns at fast_1p32V_m40C (flow extraction, run r12_flight), from -0.003 ns on the base
+     - Flight ECO sign-off, run r14_flight
+     - met, +0.017 ns worst hold slack with 60 ps at fast_1p32V_m40C with min RC in run r14_flight, from +0.009 ns on the base (flow extraction, run r14)
    * - Transition, base
      - At most 1.0 ns on core nets.
      - Sign-off electrical check, run r14_base
      - met, no pin over its slew, capacitance or fanout limit in run r14_base, after the SRAM output load stage buffered 10 read-data nets; the first sign-off of run r14 failed on two HT1 read-data pins at 66.7 and 66.4 fF against 64 fF
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
-     - Flight ECO sign-off
-     - met, no pin over 0.6 ns in run r12_full, from 344 nets over 0.6 ns on the base (flow extraction, run r9_route); run r11_full had 1 net at 0.6018 ns
+     - Flight ECO sign-off, run r14_flight
+     - met, no pin over 0.6 ns in run r14_flight, from 345 nets over 0.6 ns on the base (flow extraction, run r14); run r11_full had 1 net at 0.6018 ns
    * - Hold buffers
      - Under 8% of cell area after the ECO.
-     - Flight ECO target check (``make flight-targets``), run r11_flight
-     - met, hold buffers 1.49% of the standard-cell area in run r12_flight
+     - Flight ECO target check (``make flight-targets``), run r14_flight
+     - met, hold buffers 1.16% of the standard-cell area in run r14_flight
    * - Input delay
      - Command port 3.2 ns of clk_host and completion port 3.4 ns of clk_core.
      - Placed timing with the port budgets, run r4_place, and sign-off timing, run r14_base
@@ -569,12 +569,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met on run r14's final netlist, with the flush passing on all 8 chains, the four-state reset check passing and both broken variants of each failing
    * - ECO limits
      - Under 3% of instances added or resized, no cell moved over 20 um, setup non-negative at the slow corner.
-     - Flight ECO target check (``make flight-targets``) and flight sign-off timing, runs r12_flight and r12_full
-     - met, 358 cells added and 797 resized of 111,176 base instances (1.04%), none removed, farthest move 17.69 um, no macro moved, and no setup endpoint failing at slow_1p08V_125C in run r12_full
+     - Flight ECO target check (``make flight-targets``) and flight sign-off timing, run r14_flight
+     - met, 334 cells added and 854 resized of 110,808 base instances (1.07%), none removed, farthest move 15.35 um, no macro moved, and setup +0.257 ns at slow_1p08V_125C with max RC in run r14_flight
    * - ECO equivalence
      - The ECO netlist is proved equivalent to the unchanged RTL.
-     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r12_full
-     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r12_full
+     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r14_flight
+     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r14_flight
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
      - Run r14
@@ -625,12 +625,12 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, setup +0.143 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r14_base
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
-     - Sign-off checks ``drc`` and ``lvs``, run r6_full
-     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in runs r6_full to r13; the drc check with the extra rules (``make drc-extra``) finds no marker on the base and flight GDS of run r13
+     - Sign-off checks ``drc`` and ``lvs``, runs r14_base and r14_flight
+     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in runs r6_full to r14; the drc check with the extra rules (``make drc-extra``) finds no marker on run r14's base GDS and on the base and flight GDS of run r13; it was not run on run r14's flight GDS
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff`` from a clean checkout, run r13; earlier runs r9_full and r12_full
-     - met, SIGNOFF PASS for both revisions in run r13 (r13_base, r13_flight), built by one command from a clean checkout of 5c827b6
+     - Both sign-offs, run r14; ``make signoff`` from a clean checkout, run r13
+     - met, SIGNOFF PASS for both revisions in run r14 (r14_base, r14_flight), built stage by stage with make as the flow changed; run r13 built both by one command from a clean checkout of 5c827b6, before the changes of run r14
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
      - Placed timing of the selection, run r4_place, and sign-off timing, run r14_base
@@ -645,8 +645,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, the refill choice holds the worst setup path, +0.143 ns from u_refill.count to u_refill.start_entry at slow_1p08V_125C with max RC in run r14_base, where the useful-skew stage found no endpoint under its target (-0.022 ns before useful skew in run r8_full)
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
-     - Utilisation report, run r6_route, flight ECO record
-     - met, the flight ECO placed its hold buffers and resized cells with every move under 17.7 um, undoing 13 resizes where the rows below the next-pointer store were full, at 63.5% utilisation in runs r10 to r12
+     - Utilisation report and flight ECO record, run r14
+     - met, the flight ECO placed its hold buffers and resized cells with every move under 15.35 um, undoing 4 resizes where the rows were full, at 63.3% utilisation in run r14
    * - DR-1
      - Ingress and refill race on one die.
      - Bench run ``race``

@@ -177,3 +177,23 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 111,169 base, 111,527 flight
      - 63.3%, 63.5%
+   * - r14_first
+     - 8fd6667 on 9908e18's placement: Metal5 core stripes, SRAM clock pins on the register tree
+     - base GDS, full base sign-off (r14_first, recorded then replaced), SIGNOFF FAIL on electrical (2 SRAM pins at 66.7 and 66.4 fF against 64 fF)
+     - +0.148 (flow extraction)
+     - 0
+     - +0.029 at 40 ps (flow extraction)
+     - 0
+     - 0
+     - 110,791
+     - 63.0%
+   * - r14_grid
+     - 57775f9 base (SRAM output load stage), 1592ee0 flight (setup repair in every pass)
+     - base and flight GDS, both sign-offs (r14_base, r14_flight, recorded), SIGNOFF PASS for both
+     - +0.143 base, +0.257 flight (sign-off)
+     - 0
+     - +0.029 base at 40 ps, +0.017 flight at 60 ps (sign-off)
+     - 0
+     - 0
+     - 110,801 base, 111,135 flight
+     - 63.0%, 63.3%

@@ -8,19 +8,19 @@ batroun_dau,bench_one_die_burst_interval,2
 batroun_dau,bench_one_die_interval,6
 batroun_dau,bench_saturated_end_ns,71861
 batroun_dau,bench_saturated_start_ns,11801
-batroun_dau,cell_area_um2,1.65556e+06
+batroun_dau,cell_area_um2,1.64777e+06
 batroun_dau,core_area_um2,3.54005e+06
 batroun_dau,die_area_um2,3.70975e+06
 batroun_dau,excepted_endpoints,560
 batroun_dau,exceptions,11
-batroun_dau,hold_slack_ns,0.017011
+batroun_dau,hold_slack_ns,0.028657
 batroun_dau,max_delays_ns,7.5
 batroun_dau,period_ns,7.5
-batroun_dau,power_mw,110.752
-batroun_dau,setup_slack_ns,0.069861
+batroun_dau,power_mw,109.084
+batroun_dau,setup_slack_ns,0.142889
 batroun_dau,synth_cells,97782
 batroun_dau,timed_endpoints,45502
-batroun_dau,wire_length_um,5.87693e+06
+batroun_dau,wire_length_um,5.8686e+06
 batroun_dau_flight,bench_admit_burst_interval,2
 batroun_dau_flight,bench_admit_interval,2
 batroun_dau_flight,bench_correction_cycles,5
@@ -30,16 +30,16 @@ batroun_dau_flight,bench_one_die_burst_interval,2
 batroun_dau_flight,bench_one_die_interval,6
 batroun_dau_flight,bench_saturated_end_ns,71861
 batroun_dau_flight,bench_saturated_start_ns,11801
-batroun_dau_flight,cell_area_um2,1.66332e+06
+batroun_dau_flight,cell_area_um2,1.65535e+06
 batroun_dau_flight,core_area_um2,3.54005e+06
 batroun_dau_flight,die_area_um2,3.70975e+06
 batroun_dau_flight,excepted_endpoints,560
 batroun_dau_flight,exceptions,11
-batroun_dau_flight,hold_slack_ns,0.014209
+batroun_dau_flight,hold_slack_ns,0.017181
 batroun_dau_flight,max_delays_ns,7.5
 batroun_dau_flight,period_ns,7.5
-batroun_dau_flight,power_mw,110.833
-batroun_dau_flight,setup_slack_ns,0.22173
+batroun_dau_flight,power_mw,109.185
+batroun_dau_flight,setup_slack_ns,0.256589
 batroun_dau_flight,synth_cells,97782
 batroun_dau_flight,timed_endpoints,45502
-batroun_dau_flight,wire_length_um,5.88162e+06
+batroun_dau_flight,wire_length_um,5.87099e+06
