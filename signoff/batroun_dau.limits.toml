@@ -93,3 +93,11 @@ max = 2.0
 [[goal]]
 figure = "bench_correction_cycles"
 max = 6
+
+# Outline, fixed at RTL freeze from a 56% starting utilisation counted as
+# (standard cells + macros) / core: core 2,376.96 x 1,489.32 um (1.6:1 east-west),
+# die 2,417.28 x 1,534.68 um = 3,709,751 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 3709700
+max = 3709800
