@@ -54,6 +54,10 @@ MACRO_HALO     := 20
 # Target density = uniform density + PLACE_DENSITY_ADDON, so that free sites
 # stay spread through the core.
 PLACE_DENSITY_ADDON := 0.10
+# Free sites to the right of every cell in placement, clock tree and global
+# route (flow/common/padding.tcl): the repairs' buffers then find room beside
+# their drivers instead of packing whole windows.
+PLACE_PADDING := 1
 GPL_TIMING    := 1
 SETUP_MARGIN  := 0.05
 # Setup repair works on every violating endpoint, unbounded: bounded at 100

@@ -1,4 +1,5 @@
 source flow/common/views.tcl
+source flow/common/padding.tcl
 source flow/cts/trunk_sinks.tcl
 source flow/cts/sram_clocks.tcl
 read_db $::env(FLOW_DIR)/place.odb

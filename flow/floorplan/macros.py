@@ -15,7 +15,7 @@ GAP_NP = 40.0            # between NP0 and NP1: two halos
 GAP_BANK_B = 120.0       # between NP1 and LT: bank B's read data
 GAP_PINS = 160.0         # between HT0 and HT1: clock, reset and scan pins
 SITE_W = 0.48
-ROW_H = 3.78
+TRACK_Y = 0.42           # horizontal tracks of Metal1 to Metal5 (outline.tcl)
 
 folder = os.path.join(os.environ["FLOW_DIR"], "floorplan")
 tech = Tech()
@@ -40,12 +40,35 @@ def size(inst):
     return master.getWidth() / dbu, master.getHeight() / dbu
 
 
+def pin_row(inst, orient):
+    """Offset (dbu) of the signal pins' centre line from the macro's lower edge."""
+    master = inst.getMaster()
+    centres = set()
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                centres.add((box.yMin() + box.yMax()) // 2)
+    if len(centres) != 1:
+        sys.exit(f"macros: {master.getName()} has signal pins on {len(centres)} lines; one edge is planned")
+    centre = centres.pop()
+    return centre if orient == "R0" else master.getHeight() - centre
+
+
 def place(inst, x, y, orient):
-    """x, y: lower-left corner in core coordinates, snapped down to the grid."""
+    """x, y: lower-left corner in core coordinates. x snaps down to the site
+    grid; y snaps down (up on the core's lower edge) so that the signal pins' centre line lies on a
+    horizontal track (TRACK_Y from the die's origin), where Metal2 and Metal3
+    route across the pin edge."""
     x = math.floor(x / SITE_W + 1e-6) * SITE_W
-    y = math.floor(y / ROW_H + 1e-6) * ROW_H
+    pin_y = (y0 + y) * dbu + pin_row(inst, orient)
+    track = round(TRACK_Y * dbu)
+    pin_y = math.floor(pin_y / track + 1e-6) * track
+    if pin_y - pin_row(inst, orient) < round(y0 * dbu):
+        pin_y += track      # a macro on the core's lower edge stays inside it
     inst.setOrient(orient)
-    inst.setLocation(round((x0 + x) * dbu), round((y0 + y) * dbu))
+    inst.setLocation(round((x0 + x) * dbu), pin_y - pin_row(inst, orient))
     inst.setPlacementStatus("FIRM")
     halo = round(HALO * dbu)
     odb.dbBox_create(inst, halo, halo, halo, halo)

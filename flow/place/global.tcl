@@ -1,5 +1,7 @@
 source flow/common/views.tcl
-read_db $::env(FLOW_DIR)/floorplan.odb
+source flow/common/padding.tcl
+# The SRAM flops stand beside their pins, fixed (flow/place/sram_flops.py).
+read_db $::env(FLOW_DIR)/place/0_sram_flops.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
@@ -20,6 +22,18 @@ if {$::env(GPL_TIMING)} {
   lappend options -timing_driven
 }
 global_placement -density $density {*}$options
+
+# SRAM FLOPS FREED
+# Fixed only while the placer spreads the logic around them: from here on
+# legalisation and repair treat them as any other cell.
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+puts "global placement: $freed SRAM flops freed"
 
 set report [open $::env(FLOW_DIR)/reports/density.rpt w]
 puts $report [format "uniform standard-cell density   %.3f" $uniform]

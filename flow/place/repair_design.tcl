@@ -1,4 +1,5 @@
 source flow/common/views.tcl
+source flow/common/padding.tcl
 read_db $::env(FLOW_DIR)/place/2_scan.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(RC_TCL)

@@ -1,4 +1,5 @@
 source flow/common/views.tcl
+source flow/common/padding.tcl
 source flow/route/sram_antennas.tcl
 read_db $::env(FLOW_DIR)/cts.odb
 set ::clock_tree_built 1

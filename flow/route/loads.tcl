@@ -35,10 +35,12 @@ set scene [sta::find_scene slow]
 # NETS OVER THE LIMIT
 # Read out before any edit, since an edit invalidates the parasitics.
 set over {}
+set largest [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  dict set largest [$inst getName] [list 0.0 none]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -50,6 +52,9 @@ foreach inst [$block getInsts] {
     }
     set net [get_nets -of_objects $pin]
     set capacitance [$net capacitance $scene max]
+    if {$capacitance > [lindex [dict get $largest [$inst getName]] 0]} {
+      dict set largest [$inst getName] [list $capacitance [[$iterm getMTerm] getName]]
+    }
     if {$capacitance > $limit} {
       lappend over [list $inst $iterm $pin_name $capacitance]
     }
@@ -119,6 +124,10 @@ set report [open $reports/loads.rpt w]
 puts $report [format "SRAM output loads on the routed database: nets over %.1f fF at slow_1p08V_125C (extracted, max RC)" \
   [expr {$limit * 1e15}]]
 puts $report [join $lines \n]
+puts $report "Largest SRAM output net of each macro before the stage (extracted, max RC, slow_1p08V_125C):"
+dict for {name entry} $largest {
+  puts $report [format "  %-28s %-12s %5.1f fF" $name [lindex $entry 1] [expr {[lindex $entry 0] * 1e15}]]
+}
 dict with result {
   puts $report "Reroute: $added cells added, $touched added, resized or moved, $rerouted wires removed;\
     $drc DRC violations, $antennas antenna violations after $rounds rounds"
