@@ -326,6 +326,46 @@ xcheck-noreset:
 	$(PYTHON) flow/check/xcheck.py --netlist $(GATE_NETLIST) --out $(GATE_DIR)/xcheck_noreset \
 	  --plusarg +no_reset --expect-fail cpl_ready | tee $(GATE_DIR)/xcheck_noreset.rpt
 
+# UPSET BENCH
+# The next-pointer upset bench (tests/upset) is an extra bench of sign-off's
+# coverage and mutants checks; it binds into the SRAM models, so it stays
+# out of design.json. upset runs it on the RTL. upset-broken passes only
+# when it fails on a copy of the RTL in which copy 1 of the next-pointer
+# word always passes its parity check.
+UPSET_DIR    := build/upset
+UPSET_FILES  := tests/upset/batroun_dau_upset_tb.sv tests/upset/dau_np_upset_port.sv
+UPSET_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM)/verilog/$(m).v $(SRAM_DIR)/verilog/$(m).v))) \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+UPSET_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+                -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+                --top-module batroun_dau_upset_tb -Itb -Itests/upset -o bench -j $(THREADS)
+UPSET_RUN    := +verilator+seed+1 +test=upset +period_ns=7.5
+UPSET_BROKEN := $(UPSET_DIR)/broken/rtl
+
+.PHONY: upset upset-broken
+upset:
+	@mkdir -p $(UPSET_DIR)/rtl
+	verilator $(UPSET_FLAGS) --Mdir $(UPSET_DIR)/rtl/obj $(RTL_FILES) $(UPSET_MODELS) $(UPSET_FILES) \
+	  > $(UPSET_DIR)/rtl/build.log
+	$(UPSET_DIR)/rtl/obj/bench $(UPSET_RUN) | tee $(UPSET_DIR)/rtl/run.log
+	test "$$(grep -v '^- ' $(UPSET_DIR)/rtl/run.log | tail -n 1)" = "BENCH PASS"
+
+upset-broken:
+	@rm -rf $(UPSET_BROKEN) && mkdir -p $(UPSET_BROKEN)
+	cp $(RTL_FILES) $(UPSET_BROKEN)/
+	sed -i "s/assign copy1_ok = .*;/assign copy1_ok = 1'b1;/" $(UPSET_BROKEN)/dau_refill.sv
+	grep -qF "assign copy1_ok = 1'b1;" $(UPSET_BROKEN)/dau_refill.sv
+	verilator $(UPSET_FLAGS) --Mdir $(UPSET_DIR)/broken/obj $(patsubst rtl/%,$(UPSET_BROKEN)/%,$(RTL_FILES)) \
+	  $(UPSET_MODELS) $(UPSET_FILES) > $(UPSET_DIR)/broken/build.log
+	$(UPSET_DIR)/broken/obj/bench $(UPSET_RUN) +keep_going > $(UPSET_DIR)/broken/run.log 2>&1 || true
+	grep "BENCH FAIL" $(UPSET_DIR)/broken/run.log
+	grep -qF "ERR_NP reads 00000001, expected 00000002" $(UPSET_DIR)/broken/run.log
+	grep -qF "FATAL_LO reads 00000000, expected 00002000" $(UPSET_DIR)/broken/run.log
+	! grep -qx "BENCH PASS" $(UPSET_DIR)/broken/run.log
+
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the measurements of the final
 # database, the gate-level checks on its netlist, and the sign-off command

@@ -41,6 +41,15 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# BENCHES
+# The upset bench inverts bits of the next-pointer store in the SRAM models'
+# arrays, which no port can do and the design's own bench may not reach.
+[[extra_bench]]
+top = "batroun_dau_upset_tb"
+files = ["tests/upset/batroun_dau_upset_tb.sv", "tests/upset/dau_np_upset_port.sv"]
+inc = ["tb"]
+plusargs = ["+test=upset"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
