@@ -591,14 +591,18 @@ The table holds every requirement that can be checked, every risk that the requi
      - The reference model passes its unit tests.
      - ``python3 -m pytest model``
      - met, 36 of 36 tests pass
+   * - Next-pointer integrity
+     - A single-copy parity error takes the intact copy and counts ``ERR_NP``; both copies bad is fatal for the die alone, counts ``ERR_LINK`` and sets its ``FATAL`` bit until reset.
+     - Upset bench, an extra bench of sign-off that inverts bits of each NP copy in the SRAM model's array (coverage and mutants checks, ``make upset``); ``make upset-broken`` on the RTL with ``copy1_ok`` tied to 1
+     - met, passes on the RTL of 6da1e56 (two upsets in each copy and one in both, at the head word of a three-command list), catches ``copy1_ok`` stuck at 1 in sign-off run signoff_mut, and fails on the broken copy
    * - Coverage
-     - The bench reaches 90% of the RTL's lines and of its branches.
-     - Sign-off run dev_mut2, RTL of 6da1e56
-     - met, 99.7% of lines and 98.8% of branches
+     - The benches reach 90% of the RTL's lines and of its branches.
+     - Sign-off run signoff_fn, RTL of 6da1e56 and benches of 6231eb5
+     - met, 100% of lines and 99.6% of branches; 99.7% and 98.8% by the main bench alone, which is what counts at a release
    * - Mutants
-     - The bench catches the drawn mutants over all modules and in control logic.
-     - Sign-off run dev_mut2, RTL of 6da1e56
-     - met, 30 of 30 and 19 of 20 in control logic caught, the survivor being ``u_refill.copy1_ok`` stuck at 1 in the next-pointer copy select, which no port can corrupt
+     - The benches catch the drawn mutants over all modules and in control logic.
+     - Sign-off run signoff_mut, RTL of 6da1e56 and benches of 6231eb5
+     - met, 30 of 30 and 20 of 20 in control logic caught; ``u_refill.copy1_ok`` stuck at 1, which no port can reach, is caught by the upset bench alone, so the main bench alone catches 30 of 30 and 19 of 20
    * - Gate-level bench
      - The bench passes on the synthesised and final netlists.
      - Sign-off check ``gatesim``, run r14_base

@@ -18,7 +18,7 @@ The flight revision is **signed off**: `signoff run signoff/batroun_dau_flight.t
 
 Closed:
 - Specification with its floorplan, power grid and clocking sections, its review table, the interface note and the design-review table (doc/).
-- RTL of every unit at N_DIES = 24; eleven bench runs pass; coverage 99.7% of lines and 98.8% of branches; mutants 30 of 30 and 19 of 20 caught (the survivor, the next-pointer single-copy parity select, is one that no port can corrupt); the reference model's 36 tests pass.
+- RTL of every unit at N_DIES = 24; eleven bench runs pass; coverage 100% of lines and 99.6% of branches (99.7% and 98.8% by the main bench alone); mutants 30 of 30 and 20 of 20 caught, with the upset bench, an extra sign-off bench that inverts bits of the next-pointer store in the SRAM models and alone catches the single-copy parity select (19 of 20 without it, which is what counts at a release); the reference model's 36 tests pass.
 - Placement meets setup at the slow corner with scan, clock gates, OCV and uncertainty, with wire estimates fitted to sign-off's extraction: +0.06 ns on clk_core, TNS 0, hold +0.02 ns at the fast corner, 57.7% utilisation (runs r7 and r14).
 - Power grid on Metal1, Metal5 and TopMetal1: rails, TopMetal1 stripes every 60 um, Metal5 stripes over the core every 26.46 um (VSS and VDD alternating, half a row from the rails), a Metal5 and TopMetal1 ring, Metal5 stripes over the SRAMs; nothing on TopMetal2. The floorplan check holds the Metal5 stripes over the standard cells and fails on run r13's grid, which had Metal5 only in the ring and over the SRAMs (`runs/r14_grid/floorplan_targets.txt`). Static drop 0.06% (0.71 mV, VSS).
 - Clock trees for both clocks, with the SRAM clock pins on the register tree: each pin on a buffer beside a nearby leaf buffer, -0.050 to +0.109 ns from the register mean at slow_1p08V_125C. Registers that the tree builder leaves on trunk nets get a buffer of their own. Clock pins pass sign-off's 150 ps at typical.
