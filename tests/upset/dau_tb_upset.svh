@@ -155,7 +155,7 @@
   // die stays stopped while another die is served.
   task automatic check_stopped(int die, int ids [FILL], int other);
     int tag;
-    int served [3];
+    int others [3];
     chan_hold[die] = 1'b0;
     while (flight_count[die] != 0) begin
       @(core_tick);
@@ -166,10 +166,10 @@
     end
     for (int index = 0; index < 3; index++) begin
       send_generated_tag(index, other, 1'b1, tag);
-      served[index] = tag_last_id[tag];
+      others[index] = tag_last_id[tag];
     end
     for (int index = 0; index < 3; index++) begin
-      expect_dispatch(served[index], ONE_DIE);
+      expect_dispatch(others[index], ONE_DIE);
     end
     while (flight_count[other] != 0) begin
       @(core_tick);
