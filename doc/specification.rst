@@ -597,11 +597,11 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, passes on the RTL of 6da1e56 (two upsets in each copy and one in both, at the head word of a three-command list), catches ``copy1_ok`` stuck at 1 in sign-off run signoff_mut, and fails on the broken copy
    * - Coverage
      - The benches reach 90% of the RTL's lines and of its branches.
-     - Sign-off run signoff_fn, RTL of 6da1e56 and benches of 6231eb5
+     - Sign-off run signoff_fn, RTL of 6da1e56 and benches of d6f934e
      - met, 100% of lines and 99.6% of branches; 99.7% and 98.8% by the main bench alone, which is what counts at a release
    * - Mutants
      - The benches catch the drawn mutants over all modules and in control logic.
-     - Sign-off run signoff_mut, RTL of 6da1e56 and benches of 6231eb5
+     - Sign-off run signoff_mut, RTL of 6da1e56 and benches of d6f934e
      - met, 30 of 30 and 20 of 20 in control logic caught; ``u_refill.copy1_ok`` stuck at 1, which no port can reach, is caught by the upset bench alone, so the main bench alone catches 30 of 30 and 19 of 20
    * - Gate-level bench
      - The bench passes on the synthesised and final netlists.
