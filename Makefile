@@ -241,20 +241,71 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds
 	$(KLAYOUT_PYTHON) flow/final/gds.py 2>&1 | tee $(LOGS)/gds.log
 
 # HAND-OFF VIEWS
-# Liberty for each corner and the abstract LEF of the final database, beside
-# its GDS, netlists, SPEF and SDC.
+# In $(FLOW_DIR)/views, each named $(DESIGN).*:
+# - the final database, DEF and GDS: hard links to the final stage's files
+#   (copies where a link can't be made);
+# - the logical netlist without physical cells (.v), and the physical
+#   netlist with fillers, antenna diodes and supply connections (_phys.v);
+# - SPEF at max RC (_max_rc, slow), min RC (_min_rc, fast) and nominal RC
+#   (_nom_rc, typical);
+# - each mode's SDC written out self-contained (_func.sdc, _shift.sdc): no
+#   file sourced and no path of the build machine, which the recipe checks;
+# - the abstract LEF, and a Liberty timing model at each corner
+#   (_slow_1p08V_125C, _fast_1p32V_m40C, and _typ_1p20V_25C where the kit
+#   has the standard cells' and every SRAM's typical Liberty), each corner in
+#   an OpenROAD session of its own.
+# The modes' SDC sit beside the revision's flow constraints (SDC_FLOW):
+# flow/sdc/ for the base, eco/flight/ for the flight revision.
+LIB_TYP        := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_TYP MACRO_LIBS_TYP
+ifeq ($(words $(wildcard $(LIB_TYP) $(MACRO_LIBS_TYP))),$(words $(LIB_TYP) $(MACRO_LIBS_TYP)))
+VIEW_CORNERS := fast typ slow
+else
+VIEW_CORNERS := fast slow
+endif
+VIEW_NAME_slow := slow_1p08V_125C
+VIEW_NAME_fast := fast_1p32V_m40C
+VIEW_NAME_typ  := typ_1p20V_25C
+VIEW_MODES     := func shift
+VIEW_SDC_DIR   := $(dir $(SDC_FLOW))
+VIEWS          := $(FLOW_DIR)/views/$(DESIGN)
+VIEW_SCRIPTS   := $(wildcard flow/final/views*) flow/common/views.tcl flow/route/extract.tcl
+# A '/' that opens a word is a path of this machine; a .tcl or .sdc name, or
+# 'source', a file that the SDC would need beside it.
+VIEW_SDC_FOREIGN := (^|[^][[:alnum:]_.$$])/[[:alpha:]]|\.(tcl|sdc)([^[:alnum:]_]|$$)|(^|[^[:alnum:]_])source([^[:alnum:]_]|$$)
+
 .PHONY: views
-views: $(FLOW_DIR)/views/$(DESIGN).lef
+views: $(VIEWS).lef
 
-$(STAMPS)/views: $(FLOW_DIR)/final.odb FORCE
-	@$(STAMP) $@ "OPENROAD=$$(openroad -version)" \
-	  -- $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/final/views.tcl flow/final/views.sdc \
-	  $(KIT_VIEWS)
+$(STAMPS)/views: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds FORCE
+	@$(STAMP) $@ "VIEW_CORNERS=$(VIEW_CORNERS)" "VIEW_MODES=$(VIEW_MODES)" "OPENROAD=$$(openroad -version)" \
+	  -- $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef \
+	  $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef $(VIEW_SCRIPTS) $(SDC_FILES) \
+	  $(wildcard $(VIEW_SDC_DIR)*.sdc) $(KIT_VIEWS) $(if $(filter typ,$(VIEW_CORNERS)),$(LIB_TYP) $(MACRO_LIBS_TYP))
 
-$(FLOW_DIR)/views/$(DESIGN).lef: $(STAMPS)/views
+# The LEF comes last, so that a recipe cut short leaves it older than the
+# stamp and the next make starts again.
+$(VIEWS).lef: $(STAMPS)/views
+	rm -rf $(FLOW_DIR)/views
 	@mkdir -p $(FLOW_DIR)/views
-	VIEW_CORNER=fast $(OPENROAD) -log $(LOGS)/views_fast.log flow/final/views.tcl
-	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_slow.log flow/final/views.tcl
+	for kind in odb def gds; do \
+	  ln -f $(FLOW_DIR)/final.$$kind $(VIEWS).$$kind 2>/dev/null || cp $(FLOW_DIR)/final.$$kind $(VIEWS).$$kind; \
+	done
+	for rc in max_rc:final_slow min_rc:final_fast nom_rc:final; do \
+	  ln -f $(FLOW_DIR)/$${rc#*:}.spef $(VIEWS)_$${rc%:*}.spef 2>/dev/null || cp $(FLOW_DIR)/$${rc#*:}.spef $(VIEWS)_$${rc%:*}.spef; \
+	done
+	$(OPENROAD) -log $(LOGS)/views_netlist.log flow/final/views_netlist.tcl
+	for mode in $(VIEW_MODES); do \
+	  test -f $(VIEW_SDC_DIR)$$mode.sdc || { echo "views: no $(VIEW_SDC_DIR)$$mode.sdc"; exit 1; }; \
+	  VIEW_MODE=$$mode VIEW_MODE_SDC=$(VIEW_SDC_DIR)$$mode.sdc $(OPENROAD) -log $(LOGS)/views_sdc_$$mode.log flow/final/views_sdc.tcl; \
+	done
+	@if grep -nE '$(VIEW_SDC_FOREIGN)' $(foreach m,$(VIEW_MODES),$(VIEWS)_$(m).sdc); then \
+	  echo "views: the SDC above still names a file or a path of this machine"; exit 1; \
+	else echo "views: $(foreach m,$(VIEW_MODES),$(DESIGN)_$(m).sdc) name no file and no path"; fi
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/final/views.tcl; \
+	done
 
 # MEASUREMENTS
 # Utilisation, clock insertion and skew at each corner, setup and hold
