@@ -307,6 +307,34 @@ $(VIEWS).lef: $(STAMPS)/views
 	  VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/final/views.tcl; \
 	done
 
+# MODEL CHECK
+# Each corner's Liberty model against the flat timing of the final database
+# at that corner, with the corner's SPEF and the func mode's SDC:
+# flow/check/model_flat.tcl measures, in an OpenROAD session a corner, and
+# flow/check/model_check.py compares; reports in $(MODEL_DIR).
+# model-check-broken passes only when the check fails on a copy of the slow
+# model with one input's setup moved by 10 ps, and on that arc alone.
+MODEL_DIR := $(REPORTS)/model_check
+MODEL_SDC := $(VIEW_SDC_DIR)func.sdc
+MODEL_BROKEN_PIN := cmd_data[5]
+.PHONY: model-check model-check-broken
+
+$(MODEL_DIR)/flat_%.txt: $(VIEWS).lef flow/check/model_flat.tcl flow/final/views_corner.tcl $(MODEL_SDC)
+	@mkdir -p $(MODEL_DIR)
+	VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) MODEL_FLAT=$@ $(OPENROAD) -log $(LOGS)/model_flat_$*.log flow/check/model_flat.tcl
+
+model-check: $(foreach c,$(VIEW_CORNERS),$(MODEL_DIR)/flat_$(c).txt)
+	@status=0; $(foreach c,$(VIEW_CORNERS),$(PYTHON) flow/check/model_check.py --model $(VIEWS)_$(VIEW_NAME_$(c)).lib \
+	  --flat $(MODEL_DIR)/flat_$(c).txt --report $(MODEL_DIR)/check_$(c).rpt | tail -8 || status=1;) exit $$status
+
+model-check-broken: $(MODEL_DIR)/flat_slow.txt
+	@mkdir -p $(MODEL_DIR)/broken
+	$(PYTHON) flow/check/model_break.py --model $(VIEWS)_$(VIEW_NAME_slow).lib --pin '$(MODEL_BROKEN_PIN)' \
+	  --timing-type setup_rising --shift 0.010 --out $(MODEL_DIR)/broken/$(DESIGN)_$(VIEW_NAME_slow).lib
+	$(PYTHON) flow/check/model_check.py --model $(MODEL_DIR)/broken/$(DESIGN)_$(VIEW_NAME_slow).lib \
+	  --flat $(MODEL_DIR)/flat_slow.txt --report $(MODEL_DIR)/check_broken.rpt \
+	  --expect-fail 'setup $(MODEL_BROKEN_PIN)' | tail -10
+
 # MEASUREMENTS
 # Utilisation, clock insertion and skew at each corner, setup and hold
 # slack, the hold-slack histogram and transitions of one stage's database,
