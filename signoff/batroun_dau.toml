@@ -67,3 +67,18 @@ reason = "completion flags 7:1 are reserved, and time bits 1:0 lie below the lat
 # at a release of over 10,000 cells, and the tool prints so on every run.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The committed LEF, Liberty and SDC views (make views-commit) equal the ones
+# just built.
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "$flow/views/*.sdc"

@@ -78,3 +78,18 @@ reason = "completion flags 7:1 are reserved, and time bits 1:0 lie below the lat
 # at a release of over 10,000 cells, and the tool prints so on every run.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The committed LEF, Liberty and SDC views (make flight-views-commit) equal
+# the ones just built.
+[[rebuilt]]
+committed = "views/flight/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/flight/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/flight/*.sdc"
+built = "$flow/views/*.sdc"

@@ -1,7 +1,8 @@
 """A copy of a Liberty timing model with one arc's values moved, for model-check-broken.
 
-Every value of the one timing group of PIN with TIMING_TYPE is moved by
-SHIFT ns; a pin with no such group, or with more than one, is an error.
+Every value of the one timing group of PIN with TIMING_TYPE, or of its one
+table TABLE (rise_constraint, cell_fall, ...) alone, is moved by SHIFT ns; a
+pin with no such group, or with more than one, is an error.
 """
 
 import argparse
@@ -17,6 +18,7 @@ def main():
     parser.add_argument("--pin", required=True)
     parser.add_argument("--timing-type", required=True)
     parser.add_argument("--shift", type=float, required=True, help="ns added to every value of the arc")
+    parser.add_argument("--table", help="move this table of the arc alone")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -41,8 +43,12 @@ def main():
               if any(lines[j].strip() == f"timing_type : {args.timing_type};" for j in range(a, b + 1))]
     if len(chosen) != 1:
         sys.exit(f"model_break: {len(chosen)} {args.timing_type} arcs on {args.pin}")
-    moved = 0
+    moved, table = 0, None
     for j in range(chosen[0][0], chosen[0][1] + 1):
+        if lines[j].strip().endswith("{") and not lines[j].strip().startswith("timing()"):
+            table = lines[j].strip().split("(")[0]
+        if args.table and table != args.table:
+            continue
         def shift(match):
             values = [f"{float(v) + args.shift:.5f}" for v in match.group(1).split(",")]
             return 'values("' + ",".join(values) + '")'
