@@ -354,12 +354,13 @@ rebuilt-broken: $(VIEWS).lef
 # flow/check/model_check.py compares; reports in $(MODEL_DIR).
 # model-check-broken passes only when the check fails on a copy of the slow
 # model with one input's setup moved by 10 ps, and on that arc alone.
+# flight-model-check does both on the flight revision, with its func SDC.
 MODEL_DIR := $(REPORTS)/model_check
 MODEL_SDC := $(VIEW_SDC_DIR)func.sdc
 MODEL_BROKEN_PIN := cmd_data[5]
-.PHONY: model-check model-check-broken
+.PHONY: model-check model-check-broken flight-model-check
 
-$(MODEL_DIR)/flat_%.txt: $(VIEWS).lef flow/check/model_flat.tcl flow/final/views_corner.tcl $(MODEL_SDC)
+$(MODEL_DIR)/flat_%.txt: $(VIEWS).lef flow/check/model_flat.tcl flow/final/views_corner.tcl $(MODEL_SDC) $(SDC_FILES)
 	@mkdir -p $(MODEL_DIR)
 	VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) MODEL_FLAT=$@ $(OPENROAD) -log $(LOGS)/model_flat_$*.log flow/check/model_flat.tcl
 
@@ -374,6 +375,9 @@ model-check-broken: $(MODEL_DIR)/flat_slow.txt
 	$(PYTHON) flow/check/model_check.py --model $(MODEL_DIR)/broken/$(DESIGN)_$(VIEW_NAME_slow).lib \
 	  --flat $(MODEL_DIR)/flat_slow.txt --report $(MODEL_DIR)/check_broken.rpt \
 	  --expect-fail 'setup $(MODEL_BROKEN_PIN)' | tail -10
+
+flight-model-check: flight-gds
+	$(FLIGHT_MAKE) model-check model-check-broken
 
 # MEASUREMENTS
 # Utilisation, clock insertion and skew at each corner, setup and hold
