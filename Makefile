@@ -504,6 +504,7 @@ signoff: base-signoff
 base-signoff: $(FLOW_DIR)/final.gds views
 	$(MAKE) measure MEASURE_STAGE=final
 	$(MAKE) gate-checks
+	$(MAKE) model-check model-check-broken
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D flow=$(FLOW_DIR) $(RECORD) --out build/signoff/$(DESIGN)
 
 # ROUTED PICTURE
@@ -578,6 +579,7 @@ flight-signoff: flight-gds
 	$(FLIGHT_MAKE) measure MEASURE_STAGE=final
 	$(FLIGHT_MAKE) gate-checks SCAN_LIST=$(FLOW_DIR)/place/scan_chains.txt
 	$(MAKE) flight-targets flight-targets-broken
+	$(MAKE) flight-model-check
 	signoff run signoff/$(DESIGN)_flight.toml -j $(THREADS) -D flow=$(FLIGHT_DIR) -D base=$(FLOW_DIR) $(RECORD) \
 	  --out build/signoff/$(DESIGN)_flight
 
