@@ -17,7 +17,13 @@ module dau_admit
   output logic [N_DIES-1:0] adm_hot              // adm_valid decoded by die
 );
 
+  // A die number below N_DIES sets only the low DIE_USED bits of the index, so the bits above are
+  // constant 0 rather than stored: a stored bit that never leaves 0 but has no reset is constant
+  // only if it powers up at 0, which a register-by-register equivalence check cannot prove.
+  localparam int DIE_USED = (N_DIES > 1) ? $clog2(N_DIES) : 1;
+
   logic take;
+  logic [DIE_USED-1:0] adm_die_used;
 
   // DECISION
   assign take = slot && cand_valid && credit;
@@ -38,10 +44,12 @@ module dau_admit
   // ADMITTED COMMAND
   always_ff @(posedge clk) begin
     if (take) begin
-      adm_die <= cand_die;
+      adm_die_used <= cand_die[DIE_USED-1:0];
       adm_tag <= cand_tag;
     end
   end
+
+  assign adm_die = DIE_W'(adm_die_used);
 
   // CHECKS
   a_hot_matches: assert property (@(posedge clk) adm_hot == (adm_valid ? N_DIES'(1) << adm_die : '0));

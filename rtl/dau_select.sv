@@ -23,6 +23,7 @@ module dau_select
   localparam int N_FINAL = N_GROUPS + 1;        // group winners and the look-ahead candidate
   localparam int FINAL_LEAVES = 1 << $clog2(N_FINAL);
   localparam int RANK_W = KEY_W + DIE_W;        // key, then the lower die on equal keys
+  localparam int DIE_USED = (N_DIES > 1) ? $clog2(N_DIES) : 1;  // index bits a die number sets
 
   typedef struct packed {
     logic [KEY_W-1:0] key;
@@ -94,7 +95,7 @@ module dau_select
   logic [N_GROUPS-1:0][INDEX_W-1:0] stage_index;
   logic [N_GROUPS-1:0][TAG_W-1:0] stage_tag;
   logic [KEY_W-1:0] lookahead_key;
-  logic [DIE_W-1:0] lookahead_die;
+  logic [DIE_USED-1:0] lookahead_die;
   logic [TAG_W-1:0] lookahead_tag;
   logic [N_DIES-1:0][KEY_W + TAG_W - 1:0] lookahead_source;
   logic [KEY_W + TAG_W - 1:0] lookahead_word;
@@ -169,8 +170,11 @@ module dau_select
     end
   end
 
+  // The look-ahead die keeps only the index bits that a die number sets: a register bit that
+  // never leaves 0 has no reset and is constant only if it powers up at 0, which a
+  // register-by-register equivalence check cannot prove.
   always_ff @(posedge clk) begin
-    lookahead_die <= adm_die;
+    lookahead_die <= adm_die[DIE_USED-1:0];
     lookahead_tag <= lookahead_word[TAG_W-1:0];
   end
 
@@ -183,7 +187,7 @@ module dau_select
       assign final_leaf[c].rank = {stage_key[c], ~(DIE_W'(c * GROUP) | DIE_W'(stage_index[c]))};
       assign final_leaf[c].tag = stage_tag[c];
     end else if (c == N_GROUPS) begin : gen_lookahead
-      assign final_leaf[c].rank = {lookahead_key, ~lookahead_die};
+      assign final_leaf[c].rank = {lookahead_key, ~DIE_W'(lookahead_die)};
       assign final_leaf[c].tag = lookahead_tag;
     end else begin : gen_pad
       assign final_leaf[c] = '0;
