@@ -41,6 +41,15 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# BENCHES
+# The upset bench inverts bits of the next-pointer store in the SRAM models'
+# arrays, which no port can do and the design's own bench may not reach.
+[[extra_bench]]
+top = "batroun_dau_upset_tb"
+files = ["tests/upset/batroun_dau_upset_tb.sv", "tests/upset/dau_np_upset_port.sv"]
+inc = ["tb"]
+plusargs = ["+test=upset"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -78,3 +87,18 @@ reason = "completion flags 7:1 are reserved, and time bits 1:0 lie below the lat
 # at a release of over 10,000 cells, and the tool prints so on every run.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The committed LEF, Liberty and SDC views (make flight-views-commit) equal
+# the ones just built.
+[[rebuilt]]
+committed = "views/flight/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/flight/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/flight/*.sdc"
+built = "$flow/views/*.sdc"
