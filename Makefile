@@ -382,7 +382,9 @@ flight-model-check: flight-gds
 
 # MEASUREMENTS
 # Utilisation, clock insertion and skew at each corner, setup and hold
-# slack, the hold-slack histogram and transitions of one stage's database,
+# slack, the hold-slack histogram, transitions, the density in 40 x 20 um
+# windows with its map, and the SRAM pins' tracks and flop distances of one
+# stage's database,
 # each corner in a session of its own: MEASURE_STAGE=cts, grt or final.
 export MEASURE_STAGE
 MEASURE := $(OPENROAD) -log $(LOGS)/measure_$(MEASURE_STAGE)
@@ -396,6 +398,10 @@ measure: $(FLOW_DIR)/$(MEASURE_STAGE).odb
 	MEASURE_CORNER=fast $(MEASURE)_hold_fast.log flow/measure/timing.tcl
 	MEASURE_CORNER=fast $(MEASURE)_hold_histogram.log flow/measure/hold.tcl
 	MEASURE_CORNER=slow $(MEASURE)_transition.log flow/measure/transition.tcl
+	$(ODB_PY) -log $(LOGS)/measure_$(MEASURE_STAGE)_density.log flow/measure/density.py $(FLOW_DIR)/$(MEASURE_STAGE).odb \
+	  $(REPORTS)/measure_$(MEASURE_STAGE)_density.rpt $(REPORTS)/measure_$(MEASURE_STAGE)_density.png
+	$(ODB_PY) -log $(LOGS)/measure_$(MEASURE_STAGE)_sram_pins.log flow/measure/sram_pins.py $(FLOW_DIR)/$(MEASURE_STAGE).odb \
+	  $(REPORTS)/measure_$(MEASURE_STAGE)_sram_pins.rpt
 
 # GATE-LEVEL CHECKS
 # Icarus, four-state, on a gate-level netlist with the kit's cell and SRAM

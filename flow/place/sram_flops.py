@@ -149,11 +149,13 @@ for entry in order:
         x = row["x0"] + first * row["site"]
         cost = abs(x + width / 2 - tx) + abs((row["y0"] + row["y1"]) / 2 - ty)
         if best is None or cost < best[0]:
-            best = (cost, row, first, x, width_sites)
+            best = (cost, row, first, x, width_sites + keep_sites)
     if best is None:
         sys.exit(f"sram_flops: no room for {inst.getName()} within {DEPTH_ROWS} rows of its SRAM pins")
-    _, row, first, x, width_sites = best
-    for i in range(first, min(first + width_sites, len(row["free"]))):
+    _, row, first, x, reserved_sites = best
+    # The flop's sites and the free width to its right are closed to the
+    # other SRAM flops; the global placer may still use the free width.
+    for i in range(first, min(first + reserved_sites, len(row["free"]))):
         row["free"][i] = False
     inst.setOrient(row["orient"])
     inst.setLocation(x, row["y0"])
