@@ -45,11 +45,13 @@ proc eco_changed_cells {before after} {
   return $changed
 }
 
-# Nets to route again: those whose pin list changed, new nets, every net
-# on a changed cell (its pins moved or took another shape), and every net
-# on an SRAM or a port. The SRAMs' and the ports' pins lie off the routing
-# tracks, and the router reads its own jogs to them back as diagonal wires
-# (DRT-1010), so those nets are always routed afresh.
+# Nets to route again: those whose pin list changed, new nets, and every net
+# on a changed cell (its pins moved or took another shape). A net whose pin
+# moved but kept its wire is what the router cannot read back (DRT-1010,
+# diagonal segments beside repaired cells, run r5). Nets on SRAM and port
+# pins keep their wires like any other: with all of them kept, the router
+# read run r14's routed database and finished the repair's reroute without
+# DRT-1010 (267 nets routed against 1,713 with them).
 proc eco_changed_nets {pins_before pins_after changed_cells} {
   set nets [dict create]
   dict for {name pins} $pins_after {
@@ -61,24 +63,6 @@ proc eco_changed_nets {pins_before pins_after changed_cells} {
   foreach name $changed_cells {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      dict set nets [$net getName] 1
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-      dict set nets [$net getName] 1
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
       continue
     }
     foreach iterm [$inst getITerms] {
