@@ -158,7 +158,7 @@ Each die has two entries in flops, head (E0) and next (E1), then a list in the n
 - Append: with list count 0 the command becomes list head and tail, and nothing is written to the next-pointer store. Otherwise ``NP[tail] <= {tag, class, parity}`` and the command becomes the tail. Appends happen at odd edges.
 - Refill: when a die has a free entry (counting an admission in progress), a non-empty list and no refill in flight, it may start a refill of its list head. One refill starts per slot, chosen round robin over the dies that want one. The refill reads, in parallel at one even edge, NP[head tag] (the successor), bank B[head tag] (deadline, and the fields checked below) and LT[die, head class] (p). The list head becomes the successor if the list count after the pop is not 0. The entry is loaded into the die's first free entry with its tag's current age.
 - An append to a die whose list count is 0 while a refill of that die is in flight becomes the list head directly; the stale successor returned by the refill is ignored. A link write is forwarded to a refill read of the same address.
-- Integrity: the next-pointer word is stored in both NP macros with even parity over its 10 bits. A read takes the copy whose parity holds and counts ``ERR_NP`` when one copy fails. Both copies bad, or a bank B word whose die, class or tag differs from the list's, is fatal for the die: it stops admitting, ``ERR_LINK`` counts, and its ``FATAL`` bit is set until reset.
+- Integrity: the next-pointer word is stored in both NP macros with even parity over its 10 bits. A read takes the copy whose parity holds and counts ``ERR_NP`` when one copy fails. Parity is judged on a read whose word becomes the list's next head; a read that the pop empties, or that a same-address write forwards, is not judged, since its word is not used. Both copies bad on such a read, or a bank B word whose die, class or tag differs from the list's, is fatal for the die: it stops admitting, ``ERR_LINK`` counts, and its ``FATAL`` bit is set until reset.
 
 dau_pred_array
 ~~~~~~~~~~~~~~
@@ -232,7 +232,7 @@ Memories
      - latency table
      - A: refill and configuration reads; B: sweep, training
 
-HT0 and HT2 hold bits 63:0 of the descriptor, HT1 and HT3 bits 127:64. Every arrival writes both banks. Bank B's word is the descriptor with bits 47:24 replaced by the deadline, since the refill needs the deadline and the check fields and never the payload. A macro's inputs come from flops and its read data is captured by flops beside its pins with no logic in between. ``A_DLY`` and ``B_DLY`` tie to 1, BIST pins to their inactive levels, bit masks to all ones.
+HT0 and HT2 hold bits 63:0 of the descriptor, HT1 and HT3 bits 127:64. Every arrival writes both banks. Bank B's word is the descriptor with bits 47:24 replaced by the deadline, since the refill needs the deadline and the check fields and never the payload. A macro's inputs come from flops and its read data is captured by flops beside its pins with no logic in between. The flow places those flops in the rows just outside the macro's halo on its pin edge before global placement (see "Floorplan"). ``A_DLY`` and ``B_DLY`` tie to 1, BIST pins to their inactive levels, bit masks to all ones.
 
 Cycle budgets
 -------------
@@ -314,14 +314,15 @@ The core margin is 20 um, rounded up to the site grid and to whole rows so that 
 
 We place the seven SRAMs along the north and south edges with their pins facing the logic (``flow/floorplan/macros.py``). Every SRAM signal pin lies on the macro's bottom edge, so R0 faces the pins south and MX faces them north. The decisions:
 
+- Every macro's lower edge is set so that the centre line of its signal pins lies on a 0.42 um horizontal track (see "Tracks and pins").
 - Bank B (HT2, HT3) on the north edge in R0, 40 um apart (two halos). Only the refill reads bank B, at the same edge as it reads the next-pointer store and the latency table, so the three stay together in the north.
 - NP0, NP1 and LT in one centred row in R0, whose top edge lies one 100 um channel below bank B. NP0 and NP1 are 40 um apart. NP1 and LT are 120 um apart, which leaves a gap for bank B's read data on its way south to the array.
-- Standard-cell rows in bank B's channel for the capture flops of bank B's read data (design review, DR-10). As placed, the channel is 101.17 um high and holds 15 rows (56.70 um) between the halos.
+- Standard-cell rows in bank B's channel for the capture flops of bank B's read data (design review, DR-10). As placed, the channel is 100.33 um high and holds 15 rows (56.70 um) between the halos.
 - Bank A (HT0, HT1) on the south edge, flipped (MX) to face north, 160 um apart for the clock, reset and scan pins. Bank A's reads feed the dispatch port, whose pins take the lower part of the east edge.
 - A halo of 20 um round every macro, with the rows cut inside it.
 - Soft blockages keep the global placer out of both mouths of bank B's channel, out of the gap between NP1 and LT, and out of the pin gap between HT0 and HT1.
 
-HT0 to HT3 are 784.48 x 118.78 um, NP0 and NP1 419.95 x 136.97 um, and LT 702.83 x 136.97 um. Their places in run r13, in die coordinates:
+HT0 to HT3 are 784.48 x 118.78 um, NP0 and NP1 419.95 x 136.97 um, and LT 702.83 x 136.97 um. Their places from run r15 on, in die coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -331,25 +332,25 @@ HT0 to HT3 are 784.48 x 118.78 um, NP0 and NP1 419.95 x 136.97 um, and LT 702.83
      - Lower left to upper right (um)
    * - HT2
      - R0
-     - (404.16, 1391.04) to (1188.64, 1509.82)
+     - (404.16, 1393.01) to (1188.64, 1511.79)
    * - HT3
      - R0
-     - (1228.32, 1391.04) to (2012.80, 1509.82)
+     - (1228.32, 1393.01) to (2012.80, 1511.79)
    * - NP0
      - R0
-     - (357.12, 1152.90) to (777.07, 1289.87)
+     - (357.12, 1155.71) to (777.07, 1292.68)
    * - NP1
      - R0
-     - (816.96, 1152.90) to (1236.91, 1289.87)
+     - (816.96, 1155.71) to (1236.91, 1292.68)
    * - LT
      - R0
-     - (1356.48, 1152.90) to (2059.31, 1289.87)
+     - (1356.48, 1155.71) to (2059.31, 1292.68)
    * - HT0
      - MX
-     - (344.16, 22.68) to (1128.64, 141.46)
+     - (344.16, 22.89) to (1128.64, 141.67)
    * - HT1
      - MX
-     - (1288.32, 22.68) to (2072.80, 141.46)
+     - (1288.32, 22.89) to (2072.80, 141.67)
 
 ``flow/floorplan/pins.tcl`` spreads each group of ports evenly along its span in port order, each pin on a track of its layer. The east and west spans face the open core between bank A's halo and the pointer row's halo. No signal pin is on the north edge.
 
@@ -372,12 +373,25 @@ HT0 to HT3 are 784.48 x 118.78 um, NP0 and NP1 419.95 x 136.97 um, and LT 702.83
      - ``scan_in``, ``scan_en``, ``test_mode``, ``clk_host``, ``clk_core``, ``rst_n``, ``scan_out`` (21 pins), clocks in the middle
      - Metal4, x 1,148.64 to 1,268.32, between HT0 and HT1
 
+Tracks and pins
+~~~~~~~~~~~~~~~
+
+The routing tracks on Metal1 to Metal5 start at the die's origin with the kit's own pitches and offsets from its technology LEF: Metal1, Metal3 and Metal5 run horizontally at 0.42 um, Metal2 and Metal4 vertically at 0.48 um, all at offset 0 (``flow/floorplan/outline.tcl``). Every layer also gets the crossing grid, 0.48 um in x and 0.42 um in y. The cells' pins lie on that grid. TopMetal1 and TopMetal2 take the LEF's tracks. The flow platform's own track script differs from the kit's (0.48 um in y on Metal1 and Metal3, 0.42 um in x on Metal2 and Metal4, 3.48 um on Metal5) and is not used.
+
+- Ports: the west and east pins are on Metal3 at whole multiples of 0.42 um in y, the south pins on Metal4 at whole multiples of 0.48 um in x (``flow/floorplan/pins.tcl``). All 323 port pins lie on a track of their layer. The die is 5,036 sites of 0.48 um wide and 3,654 tracks of 0.42 um high, so a chip that routes on the kit's tracks from its own origin reaches every port on a track when it places the block at a multiple of 0.48 um in x and of 0.42 um in y, in any orientation.
+- SRAM pins: each signal pin is a 0.26 x 0.26 um Metal2 square on the macro's lower edge. Their x positions lie on a 5 nm grid, mostly 0.51 um apart, so no origin puts more than a few of them on the 0.48 um Metal2 columns: 16 of the 2,180 signal pins lie on one, by chance (run r15). Every macro is placed with the pins' centre line on a 0.42 um horizontal track instead, so that each pin is reached on track from above: a via to Metal3 on its track, with the pin's x along that Metal3 track. In run r14 no SRAM pin lay on a horizontal track (2,180 off); from run r15 on all lie on one.
+- The repair on the routed database keeps the wires of nets on SRAM and port pins, like those of any other unchanged net. The router read run r14's routed database with all of them kept and finished the repair's reroute without a DRT-1010 message (267 nets routed against 1,713 when every SRAM and port net was routed again). DRT-1010 came from wires kept on nets whose pins had moved (run r5), which the repair now reroutes.
+
+``flow/measure/sram_pins.py`` reports for a stage's database the port pins off their tracks, the SRAM signal pins off the Metal2 columns and off the horizontal tracks, and each macro's longest distance from a pin to its capture and launch flops.
+
 Routing layers and placement density:
 
 - Signals stay on Metal1 to Metal5, with Metal5 the top signal layer of the sign-off limits. The global router takes Metal2 to Metal5 for signals and clocks, and Metal1 holds the cells' pins and the rails. TopMetal1 carries the grid and TopMetal2 is left to the chip.
-- Tracks on Metal1 to Metal5 are at a 0.48 um pitch in x and 0.42 um in y from the die's origin, where the cells' pins lie, since the kit's own track offsets miss them. TopMetal1 and TopMetal2 keep the kit's tracks.
+- Tracks: see "Tracks and pins" below.
 - Global route reduces Metal2 by 0.65, Metal3 by 0.5, and Metal4 and Metal5 by 0.15 each, which keeps detailed routing short at this size. Run r7 ended global route with overflow 0 at 56.9% use of Metal2 and 57.7% of Metal3.
 - Global placement is timing-driven at a target density of the uniform density plus 0.10, so that free sites stay spread through the core for the repairs and the hold ECO. In run r4_place the uniform density was 0.570 and the target 0.670.
+- Every cell keeps one free site to its right in global placement, legalisation, the clock tree and global route (``flow/common/padding.tcl``, ``PLACE_PADDING``). The legaliser otherwise packs the buffers that each repair adds into the gaps beside their drivers. The stages on the routed database place without padding, so that their few new cells take the free sites and no routed neighbour moves.
+- The SRAM flops stand beside their pins (``flow/place/sram_flops.py``): every flop whose D pin an SRAM output drives (capture) or whose Q drives an SRAM input (launch) is placed before global placement in the rows just outside the macro's halo on its pin edge, as near the centroid of its SRAM pins as the rows allow, and fixed until global placement ends. The flops keep twice their width free to their right from one another, so that they fill a third of their rows and leave room for the clock, repair and hold buffers beside them. A launch flop that drives the same pin of two macros (the address and data of HT0 and HT1, of HT2 and HT3, and of NP0 and NP1) stands between them.
 - The floorplan check (``flow/check/floorplan_targets.py``) holds the placed design to an aspect within 1% of 1.6:1, utilisation from 54% to 62%, the orientations above, bank B within one row of the north edge, bank A on the south edge, a bank B channel of at least 100 um, no cell but macro ties in a halo, every signal pin on its edge and on Metal2 to Metal5, and grid layers that include Metal5 and TopMetal1 but not TopMetal2.
 
 Power grid
@@ -449,7 +463,7 @@ With the SRAMs on the builder's macro tree (run r9_route) the clk_core registers
 Closure on the routed database
 ------------------------------
 
-Three scripted stages follow detailed routing in the base revision. The repair (``flow/route/eco.tcl``) reads the routed database's extraction, repairs transition, capacitance, setup and hold with margins, and reroutes only the nets that it changed, together with every SRAM and port net. The useful-skew stage (``flow/route/skew.tcl``) then reads the extraction again and clocks a register later when its input path is still under 0.05 ns at slow_1p08V_125C and its fan-out and input hold have room: the register's clock pin moves from the leaf net to a buffer of its own. Hold keeps 0.10 ns at fast_1p32V_m40C, which covers the flight revision's 20 ps of extra hold uncertainty.
+Three scripted stages follow detailed routing in the base revision. The repair (``flow/route/eco.tcl``) reads the routed database's extraction, repairs transition, capacitance, setup and hold with margins, and reroutes only the nets that it changed: those of added, resized or moved cells and those whose pins changed. The useful-skew stage (``flow/route/skew.tcl``) then reads the extraction again and clocks a register later when its input path is still under 0.05 ns at slow_1p08V_125C and its fan-out and input hold have room: the register's clock pin moves from the leaf net to a buffer of its own. Hold keeps 0.10 ns at fast_1p32V_m40C, which covers the flight revision's 20 ps of extra hold uncertainty.
 
 The SRAM output load stage (``flow/route/loads.tcl``) reads the extraction once more and puts an ``sg13g2_buf_4`` in front of every SRAM output whose net exceeds 80% of the SRAMs' 0.064 pF limit at slow_1p08V_125C with max RC. The repair leaves nets that a macro drives alone, and in run r14 two of HT1's read-data nets, whose capture flops the placer had put 220 um from the pins, came to 66.7 and 66.4 fF. The stage buffered 10 nets, after which the worst of those pins drives 10.2 fF (run r14).
 
@@ -462,7 +476,7 @@ The flight revision is the base's routed database changed by a script (``eco/fli
 - repair transition to 10% (first pass) or 15% (later passes) under 0.6 ns, then setup to 0.15 ns at slow_1p08V_125C, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only (the transition repair's buffer chains on the timestamp fan-out left -0.174 ns of setup after the second pass of run r14 before the setup repair was added);
 - legalise the resized cells of the base within 18 um and two rows of where they stood in the base (every move under 20 um), the other cells locked and the added cells parked outside the core;
 - where the rows are too full, let the unchanged cells but the clock tree's make room within the same bounds, and undo the resizes near any cell that still finds no site, buffering those nets instead;
-- place the added cells wherever the rows have room, and reroute the nets of every added, resized or moved cell and every SRAM and port net.
+- place the added cells wherever the rows have room, and reroute the nets of every added, resized or moved cell.
 
 Its own check (``eco/flight/targets.py``) holds the result to fewer than 3% of the base's instances added or resized, no base cell removed or moved over 20 um, no macro moved, and hold buffers under 8% of the standard-cell area.
 
