@@ -257,21 +257,40 @@ $(FLOW_DIR)/views/$(DESIGN).lef: $(STAMPS)/views
 	VIEW_CORNER=slow $(OPENROAD) -log $(LOGS)/views_slow.log flow/final/views.tcl
 
 # MEASUREMENTS
-# Utilisation, clock insertion and skew at each corner, setup and hold
-# slack, the hold-slack histogram and transitions of one stage's database,
-# each corner in a session of its own: MEASURE_STAGE=cts, grt or final.
+# Utilisation, clock insertion and skew at each corner, each clock tree's
+# buffers, slowest clock-pin edge and share of the block's power at each
+# corner, setup and hold slack, the hold-slack histogram and transitions of
+# one stage's database, each corner in a session of its own:
+# MEASURE_STAGE=cts, grt or final.
+# measure-clock-tree-broken passes only when the clock tree measurement
+# fails on the placed database, which has no tree.
 export MEASURE_STAGE
 MEASURE := $(OPENROAD) -log $(LOGS)/measure_$(MEASURE_STAGE)
 
-.PHONY: measure
+.PHONY: measure measure-clock-tree-broken
 measure: $(FLOW_DIR)/$(MEASURE_STAGE).odb
 	$(MEASURE)_utilisation.log flow/measure/utilisation.tcl
 	MEASURE_CORNER=slow $(MEASURE)_clocks_slow.log flow/measure/clocks.tcl
 	MEASURE_CORNER=fast $(MEASURE)_clocks_fast.log flow/measure/clocks.tcl
+	MEASURE_CORNER=slow $(MEASURE)_clock_tree_slow.log flow/measure/clock_tree.tcl
+	MEASURE_CORNER=fast $(MEASURE)_clock_tree_fast.log flow/measure/clock_tree.tcl
 	MEASURE_CORNER=slow $(MEASURE)_setup_slow.log flow/measure/timing.tcl
 	MEASURE_CORNER=fast $(MEASURE)_hold_fast.log flow/measure/timing.tcl
 	MEASURE_CORNER=fast $(MEASURE)_hold_histogram.log flow/measure/hold.tcl
 	MEASURE_CORNER=slow $(MEASURE)_transition.log flow/measure/transition.tcl
+
+BROKEN_TREE := $(FLOW_DIR)/broken_tree
+measure-clock-tree-broken: $(FLOW_DIR)/place.odb
+	@rm -rf $(BROKEN_TREE) && mkdir -p $(BROKEN_TREE)/reports $(BROKEN_TREE)/logs
+	@ln -s $(abspath $(FLOW_DIR)/place.odb) $(BROKEN_TREE)/cts.odb
+	@if FLOW_DIR=$(BROKEN_TREE) MEASURE_STAGE=cts MEASURE_CORNER=slow \
+	    $(OPENROAD) -log $(BROKEN_TREE)/logs/clock_tree.log flow/measure/clock_tree.tcl > $(BROKEN_TREE)/logs/clock_tree.out 2>&1; then \
+	  echo "measure-clock-tree-broken: FAIL, a clock tree was measured on a database without one"; exit 1; \
+	else \
+	  grep -q "no tree built" $(BROKEN_TREE)/logs/clock_tree.out \
+	    || { echo "measure-clock-tree-broken: FAIL, the measurement stopped for another reason"; exit 1; }; \
+	  echo "measure-clock-tree-broken: PASS, the measurement fails without a tree"; \
+	fi
 
 # GATE-LEVEL CHECKS
 # Icarus, four-state, on a gate-level netlist with the kit's cell and SRAM
