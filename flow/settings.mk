@@ -63,18 +63,49 @@ HOLD_MARGIN   := 0.03
 SCAN_CHAINS   := 8
 
 # CLOCK TREE
-# Kit buffers only. Liberty's fanout limit of 8 binds the clock nets: leaf
-# clusters of 8 sinks at most, and trunk buffers 50 to 200 um apart. The
-# SRAMs' clock pins and the clock gates stay on the builder's macro tree, in
-# clusters of 150 um at most (diameters in um).
+# Planned from the sinks and the leaf-slew budget. Sinks of clk_core: 5,755
+# registers on the ungated tree, 168 clock gates with 2 to 34 registers each
+# (3,312 in all), 10 SRAM clock pins, over the 2.4 by 1.5 mm core; clk_host:
+# 150 registers and 8 gates of 128. Liberty's fanout limit of 8 binds the
+# clock nets too. Sign-off allows 150 ps at a clock pin at typical. Delays
+# and edges below are the kit's Liberty at 60 ps input edge.
+# Kit buffers only.
 CTS_BUFFERS                := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Root and trunk: the strongest buffer. 300 um of clock wire and the next
+# trunk buffer load it with about 75 fF, which it drives in 53 ps at slow;
+# the wire's own resistance adds about 30 ps at the far end.
 CTS_ROOT_BUFFER            := sg13g2_buf_16
+# Leaf: 8 registers within 60 um load a leaf buffer with about 55 fF.
+# sg13g2_buf_8 drives that in 42 ps at typical (64 ps at slow), under a
+# third of the budget, and 150 fF still in 87 ps. sg13g2_buf_16, which the
+# builder picks by itself, has twice the input capacitance and area for
+# 13 ps less; sg13g2_buf_4 takes 71 ps and changes its delay twice as much
+# per fF, which shows as skew between leaves.
+CTS_LEAF_BUFFER            := sg13g2_buf_8
+# Leaf clusters: the fanout limit, within 60 um.
 CTS_CLUSTER_SIZE           := 8
 CTS_CLUSTER_DIAMETER       := 60
+# Clock gates on the builder's macro tree, in clusters of 150 um at most:
+# left to itself it clusters them across up to 1.6 mm (diameters in um).
 CTS_MACRO_CLUSTER_DIAMETER := 150
-CTS_BUF_DISTANCE           := 100
+# Trunk buffers 300 um apart (um). At 100 um the tree had 13 to 14 buffers
+# from root to register and 2.7 to 3.1 ns of insertion at slow (run r14):
+# each stage costs 0.12 to 0.15 ns of buffer, where 300 um of wire between
+# two stages adds about 0.03 ns.
+CTS_BUF_DISTANCE           := 300
 # A register left on a trunk net gets a buffer of its own (flow/cts/trunk_sinks.tcl).
 CTS_TRUNK_SINK_BUFFER      := sg13g2_buf_4
+# Clock gates trimmed one by one (flow/cts/gate_clocks.tcl). Delay buffer:
+# sg13g2_buf_2, the lightest load on the macro tree, 0.13 ns into a gate's
+# clock pin at slow (Liberty, with the 5 % late derate). Moves up the macro
+# tree leave an error of 0.04 ns alone, under a third of a stage, and reach
+# 400 um, a little over one trunk segment. Three passes: the second and
+# third correct what the first predicted from the arrivals before it.
+CTS_GATE_TRIM_BUFFER       := sg13g2_buf_2
+CTS_GATE_TRIM_STAGE        := 0.13
+CTS_GATE_TOLERANCE         := 0.04
+CTS_GATE_RADIUS            := 400
+CTS_GATE_PASSES            := 3
 
 # ROUTING
 # Signals and clocks on Metal2 to Metal5. Global-route reductions of 0.65 on

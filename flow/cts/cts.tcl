@@ -1,6 +1,7 @@
 source flow/common/views.tcl
 source flow/cts/trunk_sinks.tcl
 source flow/cts/sram_clocks.tcl
+source flow/cts/gate_clocks.tcl
 read_db $::env(FLOW_DIR)/place.odb
 read_sdc $::env(SDC_FLOW)
 source $::env(RC_TCL)
@@ -11,21 +12,27 @@ set_dont_use $::env(DONT_USE)
 set sram_clock_pins [detach_sram_clocks clk_core]
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 holds on clock nets too: leaf clusters of 8
-# sinks at most, and buffers along the trunks at a bounded distance. No
-# non-default rule: with one, repair_timing after the tree stops on ODB-0445.
-# The clock gates stay on the builder's macro tree, which it balances against
-# the registers. Left to itself, it clusters them across up to 1.6 mm;
-# clusters of 150 um keep them close. Clock wires are estimated with the
-# platform's correlated clock RC: estimated on Metal4 and Metal5, the tree
-# had more skew.
+# Planned from the sinks and the leaf-slew budget (flow/settings.mk, CLOCK
+# TREE): Liberty's fanout limit of 8 holds on clock nets too, so leaf
+# clusters hold 8 sinks at most, driven by a leaf buffer sized for the
+# budget; trunk buffers stand at a bounded distance. The builder's dummy
+# loads stay out: they even out the pin load of buffers at one level and
+# ignore the wire, and each toggles as much input as a leaf buffer (run
+# r14: 636 of them, a fifth of clk_core's clock buffers). No non-default
+# rule: with one, repair_timing after the tree stops on ODB-0445. The clock
+# gates stay on the builder's macro tree, in clusters of 150 um at most
+# (left to itself it clusters them across up to 1.6 mm), and are trimmed
+# one by one below. Clock wires are estimated with the platform's
+# correlated clock RC: estimated on Metal4 and Metal5, the tree had more
+# skew.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_enable -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -apply_ndr none -repair_clock_nets
+  -dont_use_dummy_load -apply_ndr none -repair_clock_nets
 
 # REGISTERS ON TRUNK NETS
 # Each gets a leaf buffer of its own (flow/cts/trunk_sinks.tcl).
@@ -35,6 +42,14 @@ isolate_trunk_sinks $::env(CTS_TRUNK_SINK_BUFFER)
 # Each on a buffer beside a leaf buffer near it; the leaf's input net keeps
 # to Liberty's fanout limit, the same 8 as the leaf clusters.
 attach_sram_clocks $sram_clock_pins clk_core $::env(CTS_CLUSTER_SIZE)
+
+# CLOCK GATES TRIMMED
+# Each gate's registers onto the ungated registers' mean
+# (flow/cts/gate_clocks.tcl), within Liberty's fanout limit.
+foreach port {clk_core clk_host} {
+  trim_clock_gates $port $::env(CTS_GATE_TRIM_BUFFER) $::env(CTS_GATE_TRIM_STAGE) \
+    $::env(CTS_GATE_TOLERANCE) $::env(CTS_CLUSTER_SIZE) $::env(CTS_GATE_RADIUS) $::env(CTS_GATE_PASSES)
+}
 
 # CONSTRAINTS WITH THE TREE
 # Sourced again: clocks propagate, and the port budgets count from the
