@@ -425,13 +425,49 @@ The RTL instantiates its own clock gates, 176 of them in the synthesised netlist
 
 The clock tree (``flow/cts/cts.tcl``, settings in ``flow/settings.mk``):
 
-- Buffers ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with ``sg13g2_buf_16`` at the root.
-- Leaf clusters of at most 8 sinks within a 60 um diameter, since Liberty's fanout limit of 8 binds clock nets too, and trunk buffers every 100 um.
-- The clock gates stay on the builder's macro tree, which it balances against the registers, in clusters of at most 150 um diameter. Left unbounded, the builder clustered its sinks across up to 1.6 mm and clocked an SRAM 0.46 ns after the registers' mean at global route.
+The tree is planned from its sinks and the leaf-slew budget. clk_core has 5,765 registers on the ungated tree, 168 clock gates with 2 to 36 registers each (3,312 in all) and 10 SRAM clock pins over the 2.4 x 1.5 mm core; clk_host has 150 ungated registers and 8 gates. Sign-off allows 150 ps at a clock pin at typ_1p20V_25C.
+
+- Buffers ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with ``sg13g2_buf_16`` at the root and on the trunk: at 300 um of clock wire and the next buffer (about 70 fF) its edge stays near 60 ps at slow_1p08V_125C.
+- Leaf clusters of at most 8 sinks within a 60 um diameter, since Liberty's fanout limit of 8 binds clock nets too, each driven by an ``sg13g2_buf_8``. Eight registers within 60 um load a leaf buffer with about 55 fF, which ``sg13g2_buf_8`` drives in 42 ps at typ_1p20V_25C and 64 ps at slow_1p08V_125C. Left to itself the builder took ``sg13g2_buf_16`` for every buffer (3,011 in run r14), with twice the input capacitance and area for 13 ps less.
+- No dummy loads. The builder's dummy loads even out the pin load of buffers at one level and ignore the wire; in run r14 they were 636 of clk_core's clock cells, each toggling as much input as a leaf buffer.
+- Trunk buffers 300 um apart. At 100 um the tree had 13 to 14 buffers from root to register and 2.68 to 3.12 ns of insertion at slow_1p08V_125C at the clock-tree stage (run r14); each stage costs about 0.12 ns of buffer for 0.01 to 0.02 ns of wire.
+- The clock gates stay on the builder's macro tree in clusters of at most 150 um diameter (left unbounded, the builder clustered its sinks across up to 1.6 mm). The builder balances that tree one cluster of gates at a time, and in run r14 the gates' register groups landed 0.07 ns early to 0.36 ns late against the ungated registers. Each gate is then trimmed on its own (``flow/cts/gate_clocks.tcl``): an early gate gets ``sg13g2_buf_2`` delay stages of about 0.13 ns at slow_1p08V_125C at its clock pin, a late gate moves up the gate tree within 400 um, an error of 0.04 ns stands, and where every gate of a clock is late the ungated registers are delayed instead (clk_host). At the clock-tree stage each gate's group then lies -0.06 to +0.10 ns from the ungated mean.
 - The SRAM clock pins are on the register tree (``flow/cts/sram_clocks.tcl``). They are taken off the clock before the tree is built. Once it stands, each pin gets a buffer of the leaf buffers' size beside the leaf buffer of the register tree nearest to it whose input net has fewer than 8 loads, on that input net. An SRAM is then clocked one stage down the same tree as its capture flops. On the builder's macro tree the SRAMs had been clocked from 0.035 ns before to 0.167 ns after the registers' mean at slow_1p08V_125C (run r9_route).
 - No non-default rule, since with one the timing repair after the tree stops on ODB-0445.
 - A register that the builder leaves on a trunk net gets an ``sg13g2_buf_4`` of its own beside it (``flow/cts/trunk_sinks.tcl``). In run r6 one such clock pin saw 235 ps at typical against sign-off's 150 ps.
 - After the tree the flow reads its constraints again, so that the clocks propagate and the port budgets count from the registers' mean clock arrival.
+
+The planned tree against run r14's, with the global-route estimate on run r15's placement (run r15_cts) and the clock-tree stage's estimate on run r14's; insertion is taken midway between the early and late arrival, and power uses OpenSTA's default activity (clocks toggle twice a period, other nets 0.1 times), not the bench workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r14, clock-tree stage
+     - Run r15_cts, global route
+   * - clk_core registers, insertion min / mean / max, slow_1p08V_125C
+     - 2.684 / 2.798 / 3.123 ns
+     - 1.796 / 1.887 / 2.042 ns
+   * - clk_core register skew, slow_1p08V_125C / fast_1p32V_m40C
+     - 0.439 / 0.187 ns
+     - 0.245 / 0.126 ns
+   * - clk_core SRAM clock pins from the register mean, slow_1p08V_125C
+     - -0.061 to +0.048 ns
+     - -0.037 to +0.058 ns
+   * - clk_host registers, insertion min / mean / max and skew, slow_1p08V_125C
+     - 1.958 / 2.162 / 2.247 ns, 0.289 ns
+     - 1.545 / 1.642 / 1.820 ns, 0.275 ns
+   * - clock buffers, clk_core (trunk / leaf / dummy loads)
+     - 3,288 (1,007 / 1,645 / 636)
+     - 2,199 (574 / 1,625 / 0)
+   * - clock buffers, clk_host (trunk / leaf / dummy loads)
+     - 562 (261 / 288 / 13)
+     - 368 (80 / 288 / 0)
+   * - clock trees' share of the block's power, slow_1p08V_125C / fast_1p32V_m40C
+     - 42.7 mW, 16.8% / 67.6 mW, 17.7%
+     - 27.6 mW, 10.5% / 42.4 mW, 10.9%
+
+``flow/measure/clock_tree.tcl`` reports the buffers, the slowest clock-pin edge and the tree's share of power for each clock at each corner, beside the insertion and skew of ``flow/measure/clocks.tcl``; it fails on a database without a tree (``make measure-clock-tree-broken``). The builder still builds the buffers under each clock gate from ``sg13g2_buf_16`` (1,205 of clk_core's 2,199 in run r15_cts); without ``sg13g2_buf_16`` in its list it kept 1,007 of them and lost 0.12 ns of setup at global route, so the list stays.
 
 After routing, the useful-skew stage clocks a few registers later where setup needs it, as described under "Closure on the routed database". The final database of run r14 has 3,011 clock buffers, and every clock pin meets sign-off's 150 ps slew at typ_1p20V_25C (run r14_base). Insertion delay and skew in run r14, on the final database with flow extraction, taken midway between the early and late arrival so that the derates cancel:
 
