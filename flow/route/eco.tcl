@@ -10,9 +10,11 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(FLOW_DIR)/reports
 
 # ONE PASS
-# Extract, repair, route every signal net again, mend antennas. A pass
-# leaves its counts in globals for the report; its setup margin is its own.
+# Extract, repair, route the changed nets again, mend antennas. A pass
+# returns eco_reroute's counts with the worst slacks on the extraction of
+# its input and its wall time; its setup margin is its own.
 proc eco_pass {pass setup_margin} {
+  set start [clock seconds]
   # FILLERS
   # Out first, so that new and larger cells find sites: taken out after the
   # estimate below, their removal left the estimator inconsistent (EST-0104).
@@ -33,6 +35,23 @@ proc eco_pass {pass setup_margin} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+
+  # GLOBAL ROUTES
+  # A buffer that the setup repair removes merges its two nets, and the
+  # incremental global router then joins their global routes at the
+  # buffer's pins. Where the pins lie in two gcells and the router holds no
+  # route for either net, it stops on GRT-0703. The database keeps guides
+  # for every net, but a router on a database read from disk holds no route,
+  # and after an earlier pass in this process only those of the nets that
+  # the pass routed again: a trial on run r14's eco.odb stopped on the
+  # first removed buffer across two gcell columns in both states. The
+  # guides are loaded before the first incremental route; the router keeps
+  # them, with every later change, for the passes after it.
+  if {![grt::have_routes]} {
+    error "eco pass $pass: the global router holds no routes (a signal net without guides in the database)"
+  }
 
   # REPAIRS ON THE ROUTED DATABASE
   # Transition and capacitance with margins, then setup and hold.
@@ -46,20 +65,21 @@ proc eco_pass {pass setup_margin} {
   check_placement -verbose
 
   # REROUTE
-  set ::eco_result [eco_reroute eco $before $pins_before]
-  if {[dict get $::eco_result fallback]} {
-    set ::eco_fallback 1
-  }
+  set result [eco_reroute eco $before $pins_before]
+  dict set result margin $setup_margin
+  dict set result setup $setup
+  dict set result hold $hold
+  dict set result minutes [expr {([clock seconds] - $start) / 60.0}]
+  return $result
 }
 
 # PASSES
 # A full reroute moves slack by up to 1 ns either way, so a later pass with
 # a wider setup margin repairs what the first reroute left.
 set pass 0
-set eco_fallback 0
+set passes {}
 foreach setup_margin $::env(ECO_SETUP_MARGIN) {
-  incr pass
-  eco_pass $pass $setup_margin
+  lappend passes [eco_pass [incr pass] $setup_margin]
 }
 
 # RESULT
@@ -71,10 +91,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 set report [open $reports/eco.rpt w]
-dict with eco_result {
-  puts $report "Repair on extracted parasitics, $pass passes, setup margins $::env(ECO_SETUP_MARGIN) ns, reroute $::env(ECO_REROUTE): the last added $added cells, added, resized or moved $touched and removed $rerouted wires[expr {$eco_fallback ? "; the router stopped on kept wires at least once and routed every signal net again" : ""}]"
-  puts $report "Detailed route: $drc DRC violations, $antennas antenna violations after $rounds repair rounds"
+puts $report "Repair on extracted parasitics, reroute $::env(ECO_REROUTE), $pass passes.\
+  Slacks on the extraction of each pass's input, setup at slow_1p08V_125C and hold at fast_1p32V_m40C;\
+  cells added, cells added, resized or moved, wires removed and routed again, and the router's\
+  DRC and antenna violations after its repair rounds."
+puts $report [format "%-5s %9s %9s %9s %6s %8s %8s %5s %9s %7s %9s %8s" \
+  pass "margin ns" "setup ns" "hold ns" added touched rerouted DRC antennas rounds "all nets" minutes]
+set pass 0
+foreach result $passes {
+  dict with result {
+    puts $report [format "%-5d %9.2f %9.3f %9.3f %6d %8d %8d %5d %9d %7d %9s %8.1f" \
+      [incr pass] $margin $setup $hold $added $touched $rerouted $drc $antennas $rounds \
+      [expr {$fallback ? "yes" : "no"}] $minutes]
+  }
 }
-puts $report [format "setup WNS %.3f ns at slow_1p08V_125C, hold WNS %.3f ns at fast_1p32V_m40C" \
+puts $report [format "Result: setup WNS %.3f ns at slow_1p08V_125C, hold WNS %.3f ns at fast_1p32V_m40C" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 close $report
