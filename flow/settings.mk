@@ -106,8 +106,16 @@ ECO_SLEW_MARGIN  := 20
 ECO_CAP_MARGIN   := 20
 # The repair read a changed path up to 0.13 ns better than the extraction
 # after its reroute did (trial on run r7's routed database), hence a margin
-# above that. One pass: a second pass on the rerouted database stopped in
-# setup repair on GRT-0703 (run r8, first attempt).
+# above that. Passes run in one process, each with the global router
+# holding the database's guides; without them a pass that removed a buffer
+# stopped in setup repair on GRT-0703 (run r8, first attempt). A trial on
+# run r14's routed database with margins 0.15 0.25 read, on extraction,
+# setup +0.127 then +0.163 ns at slow_1p08V_125C and hold +0.028 then
+# +0.031 ns at fast_1p32V_m40C after the two passes, with 0 DRC and 0
+# antenna violations after each, 1,534 and 1,414 wires routed again, 41 and
+# 43 min at 4 threads. One pass: the second gains 0.036 ns of setup for a
+# second reroute, and the useful-skew stage takes the endpoints still under
+# 0.05 ns.
 ECO_SETUP_MARGIN := 0.15
 ECO_HOLD_MARGIN  := 0.03
 EXTRACT_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
