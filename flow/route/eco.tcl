@@ -42,15 +42,17 @@ proc eco_pass {pass setup_margin} {
   # A buffer that the setup repair removes merges its two nets, and the
   # incremental global router then joins their global routes at the
   # buffer's pins. Where the pins lie in two gcells and the router holds no
-  # route for either net, it stops on GRT-0703. The database keeps guides
-  # for every net, but a router on a database read from disk holds no route,
-  # and after an earlier pass in this process only those of the nets that
-  # the pass routed again: a trial on run r14's eco.odb stopped on the
-  # first removed buffer across two gcell columns in both states. The
-  # guides are loaded before the first incremental route; the router keeps
-  # them, with every later change, for the passes after it.
+  # route for one of the nets, it stops on GRT-0703. The database keeps
+  # guides for every net, but a router on a database read from disk holds
+  # no route, and after an earlier pass in this process only those of the
+  # nets that the pass routed again: a trial on run r14's eco.odb stopped on
+  # a removed buffer across two gcell columns in both states. The guides are
+  # loaded before the first incremental route, and the router keeps them,
+  # with every later change, for the passes after it (the same trial with a
+  # detailed route and an antenna repair between two incremental routes).
   if {![grt::have_routes]} {
-    error "eco pass $pass: the global router holds no routes (a signal net without guides in the database)"
+    error "eco pass $pass: the global router holds no routes from the database's guides\
+      (a net of two or more pins without guides, an unplaced cell, or guides marked congested)"
   }
 
   # REPAIRS ON THE ROUTED DATABASE
