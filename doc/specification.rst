@@ -501,6 +501,8 @@ Closure on the routed database
 
 Three scripted stages follow detailed routing in the base revision. The repair (``flow/route/eco.tcl``) reads the routed database's extraction, repairs transition, capacitance, setup and hold with margins, and reroutes only the nets that it changed: those of added, resized or moved cells and those whose pins changed. The useful-skew stage (``flow/route/skew.tcl``) then reads the extraction again and clocks a register later when its input path is still under 0.05 ns at slow_1p08V_125C and its fan-out and input hold have room: the register's clock pin moves from the leaf net to a buffer of its own. Hold keeps 0.10 ns at fast_1p32V_m40C, which covers the flight revision's 20 ps of extra hold uncertainty.
 
+The repair runs one pass for each setup margin of ``ECO_SETUP_MARGIN``, in one process. Before its first incremental global route it loads the routed database's guides into the global router (``grt::have_routes``), and it stops with a message if a signal net then has no route. A buffer that the setup repair removes merges two nets, and the router joins their global routes at the buffer's pins; without the guides it held no route for one of them and stopped on GRT-0703 whenever the pins lay in two gcells (the second pass of run r8). With the guides, removing such a buffer on run r14's repaired database, in a fresh process, after an incremental route and after a detailed route with antenna repair, finished each time. The flow runs one pass at 0.15 ns. In a trial on run r14's routed database at 4 threads, a second pass at 0.25 ns raised setup on extraction from +0.127 to +0.163 ns at slow_1p08V_125C and hold from +0.028 to +0.031 ns at fast_1p32V_m40C, routed 1,414 wires again with 0 DRC and 0 antenna violations, and took 43 minutes. One pass leaves setup at +0.127 ns in that trial, and the useful-skew stage takes the endpoints still under 0.05 ns. The useful-skew, SRAM load and flight stages insert buffers and remove none (the flight's setup repair runs with ``-skip_buffer_removal``), so they start their incremental routes without loading the guides.
+
 The SRAM output load stage (``flow/route/loads.tcl``) reads the extraction once more and puts an ``sg13g2_buf_4`` in front of every SRAM output whose net exceeds 80% of the SRAMs' 0.064 pF limit at slow_1p08V_125C with max RC. The repair leaves nets that a macro drives alone, and in run r14 two of HT1's read-data nets, whose capture flops the placer had put 220 um from the pins, came to 66.7 and 66.4 fF. The stage buffered 10 nets, after which the worst of those pins drives 10.2 fF (run r14).
 
 Flight revision
