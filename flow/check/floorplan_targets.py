@@ -84,7 +84,11 @@ if all(name in by_name for name in orients):
     bottom = lambda name: by_name[name].getBBox().yMin()
     row = int(3.78 * dbu)
     check(core.yMax() - top("u_ht2") < row and core.yMax() - top("u_ht3") < row, "bank B on the north edge, within one row")
-    check(bottom("u_ht0") == core.yMin() and bottom("u_ht1") == core.yMin(), "bank A on the south edge")
+    # Bank A's lower edge sits up to one 0.42 um track above the core's, so
+    # that its pins' centre line lies on a horizontal track (macros.py).
+    track = int(0.42 * dbu)
+    check(all(0 <= bottom(name) - core.yMin() < track for name in ("u_ht0", "u_ht1")),
+          "bank A on the south edge, within one 0.42 um track")
     channel = um(bottom("u_ht2") - max(top("u_np0"), top("u_np1"), top("u_lt")))
     check(channel >= 100.0 - 0.01, f"bank B channel {channel:.1f} um (at least 100 um)")
 # Tie cells of the macros' tied pins stand beside those pins by design.
