@@ -1,0 +1,120 @@
+r15: pins on tracks, SRAM flops at their pins, placement padding, planned clock tree, full RTL proof, upset bench, guides before the repair's reroute
+=======================================================================================================================================================
+
+Run r15 is the development build of the closure changes, made stage by stage with make in build folders of their own. It is not the clean one-command rebuild; that comes with the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Flow
+     - Stages
+   * - r15_pl
+     - commit 0580a1c: the RTL change of d355cf8, macros with their pin line on a track, SRAM flops beside their pins, placement padding, the repair's reroute without the SRAM and port nets; run r14's clock tree
+     - synthesis to the SRAM load stage with ``make loads THREADS=5`` (placement and earlier at 4 threads), then the flight ECO with ``make flight THREADS=4``
+   * - r15_cts
+     - commit 4683426: r15_pl's flow with the planned clock tree (ab3e7a0) and the guides loaded before the repair's incremental route (9896325); r15_pl's synthesis and placement
+     - clock tree to the SRAM load stage, final database, GDS and views with ``make views THREADS=8``, then the base sign-off
+
+Both builds share synthesis, floorplan and placement, made once with ``make place THREADS=4``.
+
+Pins on the routing grid
+------------------------
+
+The tracks on Metal1 to Metal5 already had the kit's pitches and zero offsets (0.42 um horizontal on Metal1, Metal3 and Metal5; 0.48 um vertical on Metal2 and Metal4). Every port pin lay on a track of its layer in run r14 too (323 of 323, ``flow/measure/sram_pins.py`` on run r14's final database). The SRAM pins are 0.26 um Metal2 squares on a 5 nm grid, mostly 0.51 um apart: 16 of 2,180 lie on a 0.48 um Metal2 column, and no origin puts more than a few there. In run r14 none lay on a horizontal track either, since the macros' lower edges stood on the 3.78 um row grid and the pins' centre line is 0.13 um above the lower edge. ``flow/floorplan/macros.py`` now sets each lower edge so that the pin line lies on a 0.42 um track (moves of 0.21 to 2.81 um); off the horizontal tracks: 2,180 in run r14, 0 in run r15 (``place_sram_pins.rpt``).
+
+DRT-1010 did not come from the pins. The router read run r14's routed database and its SRAM load stage's database with every SRAM and port net kept and reported no DRT-1010, and a repair on run r14's routed database that kept those nets (scratch build) routed 267 nets against 1,713 and ended with 0 DRC and 0 antenna violations, setup +0.114 ns and hold +0.026 ns on extraction. The repair now keeps them. DRT-1010 messages in run r15_pl's logs: detailed route 0, repair 0, useful skew 0, SRAM loads 0; its repair routed 318 nets (267 wires removed).
+
+SRAM flops beside their pins
+----------------------------
+
+``flow/place/sram_flops.py`` places 613 flops (capture flops of every SRAM output and launch flops of every SRAM input) in the rows outside each macro's halo before global placement, fixed until it ends, at a third of the rows' density. Longest Manhattan distance from an SRAM pin to its flop's pin, on the routed database of run r15_pl (``pl_loads_sram_pins.rpt``), against run r14's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Capture, r14
+     - Capture, r15_pl
+     - Launch, r14
+     - Launch, r15_pl
+   * - HT0
+     - 602.3 um
+     - 47.5 um
+     - 879.9 um
+     - 540.7 um
+   * - HT1
+     - 477.2 um
+     - 44.4 um
+     - 672.9 um
+     - 524.9 um
+   * - HT2
+     - 360.3 um
+     - 55.1 um
+     - 732.6 um
+     - 484.4 um
+   * - HT3
+     - 287.0 um
+     - 44.5 um
+     - 605.5 um
+     - 468.6 um
+   * - LT
+     - 662.5 um
+     - 56.4 um
+     - 884.3 um
+     - 81.0 um
+   * - NP0
+     - 140.6 um
+     - 41.1 um
+     - 755.4 um
+     - 303.8 um
+   * - NP1
+     - 479.1 um
+     - 37.1 um
+     - 812.9 um
+     - 287.5 um
+
+A launch flop that drives the same pin of two macros (HT0 and HT1, HT2 and HT3, NP0 and NP1) stands between them, so its distance to the farther macro's pin stays near half the pair's span. The SRAM load stage found no net to buffer in run r15_pl; the largest SRAM output nets before it were 12.8 fF (HT0), 15.4 fF (HT1), 14.0 fF (HT2), 10.4 fF (HT3), 28.0 fF (LT), 15.1 fF (NP0) and 25.1 fF (NP1) at slow_1p08V_125C with max RC (``pl_loads.rpt``), against 66.7 fF before the stage in run r14.
+
+Room for the ECO
+----------------
+
+Densest 40 x 20 um window over the core rows, standard cells over row area (``flow/measure/density.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Run r14
+     - Run r15
+   * - placement
+     - 0.947; 19 windows over 0.90
+     - 0.890; 0 windows over 0.90 (r15_pl)
+   * - global route
+     - 0.993; 18,970 windows over 0.90
+     - 0.947; 1,776 windows over 0.90 (r15_cts)
+   * - routed, after the SRAM load stage / final
+     - 0.993; 19,094 windows over 0.90 (final)
+     - 0.953; 6,861 windows over 0.90 (r15_pl, after the load stage)
+
+At placement in run r15's first trial the rows below the next-pointer store reached 0.975: the launch flops shared by NP0 and NP1 stand in the gap between them, and their hold delay cells and repair buffers filled every free site. Two causes were read there and in run r14's clock-tree database. The legaliser packs each repair's buffers into the gaps beside their drivers; every cell now keeps one free site to its right before routing. And the clock tree used ``sg13g2_buf_16`` for all of its 3,011 buffers (8.4% of the standard-cell area), which took the run r14 windows from 0.947 at placement to 0.998 after the tree; the planned tree uses ``sg13g2_buf_8`` at the leaves. The densest windows after the tree hold ``sg13g2_buf_16`` buffers that the builder still places under the clock gates.
+
+Clock tree
+----------
+
+See the specification, "Clocking", for the plan and its table against run r14 (``cts_grt_clocks_*.rpt``, ``cts_grt_clock_tree_*.rpt``).
+
+RTL proof
+---------
+
+The two compare points that sign-off's rtl check left on random cycles in run r14_base (``u_admit.adm_die[5]``, ``u_select.lookahead_die[5]``) were flip-flops without reset that never leave 0: with 24 dies a die number sets only bits 4:0. The check holds such a register constant and counts a constant register without reset as undecided. Their next-state functions proved at 3,000 conflicts in the check's own miter. Commit d355cf8 stores only the index bits that a die number sets; the synthesis netlist then holds neither register (10,239 flip-flops against 10,241, 97,419 cells against 97,789), and a register-by-register miter of it against the RTL with the check's ABC command proves all 188 pairs of ``u_admit`` and ``u_select``. Bench and coverage pass with the same bench figures. The full rtl check runs with the next sign-off.
+
+Upset bench
+-----------
+
+An extra sign-off bench (``tests/upset``) inverts bits of the next-pointer store in the SRAM models' arrays: one copy, the other copy, then both, and checks ``ERR_NP``, ``ERR_LINK``, ``FATAL`` and the dispatch order. Mutant 108 (``u_refill.copy1_ok`` stuck at 1) is caught; mutants 30 of 30 and 20 of 20 with it. ``make upset-broken`` passes only when the bench fails on RTL with ``copy1_ok`` tied to 1 (7 checks fail).
+
+Second repair pass
+------------------
+
+See the specification, "Closure on the routed database". With the guides loaded before the first incremental route, a second pass on run r14's routed database ran to the end (setup +0.127 then +0.163 ns on extraction).
