@@ -585,8 +585,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, core 2,376.96 x 1,489.32 um (1.596:1) from 56.0% at the outline in run r4_place
    * - Pins
      - Command and configuration west, dispatch and completions east, clocks and scan south.
-     - Floorplan check (``make check-floorplan``), run r4_place
-     - met, no signal pin off its planned edge in run r4_place
+     - Floorplan check (``make check-floorplan``), run r4_place; SRAM pin measurement (``flow/measure/sram_pins.py``), run r15
+     - met, no signal pin off its planned edge in run r4_place; all 323 port pins on a track of their layer, and all 2,180 SRAM signal pins with their centre on a 0.42 um horizontal track (16 on a 0.48 um Metal2 column, which their 5 nm grid allows no more) in run r15; no DRT-1010 message in run r15_pl's routed stages
    * - Layers
      - Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip.
      - Sign-off routing and grid checks, run r14_base, and the floorplan check, run r14
@@ -661,16 +661,16 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, every bench run passes on the synthesised and final netlists in run r14_base
    * - Equivalence
      - The final netlist is proved equal to the synthesised netlist and the RTL.
-     - Sign-off checks ``equiv`` and ``rtl``, run r14_base
-     - met, both checks pass on the final netlist in run r14_base, with 2 of 32,595 compare points of the RTL check resting on 20,000 random cycles
+     - Sign-off checks ``equiv`` and ``rtl``, run r15_base
+     - met, both checks pass on the final netlist in run r15_base, with every compare point of the RTL check proved (run r14_base left 2 of 32,595 on random cycles, cured by d355cf8)
    * - Crossings
      - Every crossing has a listed scheme, and the netlist has no structural fault.
      - Sign-off checks ``crossings`` and ``structure``, run r14_base
      - met, both checks pass on the final netlist in run r14_base
    * - Clock tree
      - Clocks are propagated through a built tree.
-     - Sign-off check ``clocks``, run r14_base
-     - met, every clock pin under 150 ps at typ_1p20V_25C, with the SRAM clock pins on the register tree (-0.050 to +0.109 ns from the register mean) and clock skew 0.537 ns over the clk_core registers at slow_1p08V_125C (flow extraction, run r14)
+     - Sign-off check ``clocks``, run r15_base; clock measurements, run r15_cts
+     - met, every clock pin under 150 ps at typ_1p20V_25C in run r15_base; clk_core skew 0.260 ns over the registers at slow_1p08V_125C and the SRAM clock pins -0.040 to +0.066 ns from the register mean (flow extraction, run r15_cts), against 0.537 ns in run r14
    * - Routing
      - Every net routed with no open, short or antenna violation.
      - Sign-off checks ``routing`` and ``antenna``, run r14_base
@@ -701,8 +701,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, the refill choice holds the worst setup path, +0.143 ns from u_refill.count to u_refill.start_entry at slow_1p08V_125C with max RC in run r14_base, where the useful-skew stage found no endpoint under its target (-0.022 ns before useful skew in run r8_full)
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
-     - Utilisation report and flight ECO record, run r14
-     - met, the flight ECO placed its hold buffers and resized cells with every move under 15.35 um, undoing 4 resizes where the rows were full, at 63.3% utilisation in run r14
+     - Density measurement (``flow/measure/density.py``) and flight ECO record, runs r15_pl and r15_cts
+     - met, densest 40 x 20 um window 0.947 after routing with 1,800 windows over 0.90 (run r15_cts; 0.993 and 19,094 in run r14), and the flight ECO's three passes on run r15_pl undid no resize (4 in run r14)
    * - DR-1
      - Ingress and refill race on one die.
      - Bench run ``race``

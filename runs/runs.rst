@@ -197,3 +197,23 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 110,801 base, 111,135 flight
      - 63.0%, 63.3%
+   * - r15_pl
+     - 0580a1c: RTL of d355cf8, macros with their pin line on a track, SRAM flops beside their pins, placement padding, the repair's reroute without SRAM and port nets; run r14's clock tree
+     - SRAM load stage, then the flight ECO's three passes (development build, stage by stage)
+     - +0.114 (flow extraction)
+     - 0
+     - +0.021 at 40 ps (flow extraction)
+     - 0
+     - 0
+     - not counted
+     - 57.9% placed
+   * - r15_cts
+     - 4683426 (planned clock tree, guides before the repair's reroute) on r15_pl's placement; views of 162911e
+     - base GDS and views, base sign-off: every design check passed and record failed on run r14's figures; again with --record (r15_base)
+     - +0.184 (sign-off)
+     - 0
+     - +0.015 at 40 ps (sign-off)
+     - 0
+     - 0
+     - 108,484
+     - 60.9%
