@@ -118,3 +118,17 @@ Second repair pass
 ------------------
 
 See the specification, "Closure on the routed database". With the guides loaded before the first incremental route, a second pass on run r14's routed database ran to the end (setup +0.127 then +0.163 ns on extraction).
+
+Base sign-off (r15_base)
+------------------------
+
+The first base sign-off of run r15_cts's routed database passed every design check and failed ``record`` alone: the cell area (1.573e6 um2) and power (90.9 mW) lay outside the tolerance of run r14's recorded figures (1.648e6 um2, 109.1 mW) (``signoff_base_first_summary.txt``). Run again with ``--record`` it gave SIGNOFF PASS, 29 checks (``signoff_base_summary.txt``): setup +0.184 ns at slow_1p08V_125C with max RC, hold +0.015 ns at fast_1p32V_m40C with min RC, every compare point of the rtl check proved, the committed views equal to the built ones, and the timing models within 0.4 ps of flat timing at every corner (``cts_model_check_*.rpt``; the copy with one arc moved 10 ps fails, ``cts_model_check_broken.rpt``).
+
+Final database of run r15_cts (flow extraction, ``cts_final_*.rpt``): 108,484 cells, 60.9% utilisation; clk_core registers 1.715 / 1.819 / 1.976 ns at slow_1p08V_125C (skew 0.260 ns) and 0.736 / 0.777 / 0.870 ns at fast_1p32V_m40C (0.135 ns); SRAM clock pins -0.040 to +0.066 ns from the register mean; clk_host registers 1.452 / 1.541 / 1.692 ns (0.240 ns) at slow; 2,199 clk_core and 368 clk_host clock buffers; the clock trees take 26.6 mW, 10.6% of the block at slow_1p08V_125C with OpenSTA's default activity. Hold at fast_1p32V_m40C: 0 endpoints under 0 at 40 ps (worst +0.028 ns), 0 at 60 ps (worst +0.008 ns). The repair on the routed database took setup from -0.040 to +0.184 ns with 21 cells added and 158 wires routed again (``cts_eco.rpt``); the useful-skew and SRAM load stages found nothing to do.
+
+Flight ECO
+----------
+
+Run r15_pl's flight ECO (run r14's clock tree) undid no resize in any of its three passes (``pl_flight_pass*.rpt``; run r14 undid 3 and 1): every resized cell found a site within 18 um with the unchanged cells making room. Hold at 60 ps on its extraction went from +0.001 to +0.002 ns in the first pass and stayed there; setup ended at +0.241 ns.
+
+Run r15_cts's flight ECO also undid no resize (``cts_flight_pass*.rpt``). Its passes ended at setup +0.354, +0.348 and +0.373 ns and hold at 60 ps +0.008, +0.013 and +0.008 ns on their extractions. The third pass's reroute left one net over 0.6 ns on its extraction, which no later pass buffers.
