@@ -551,17 +551,19 @@ FLIGHT_VARS := DONT_USE FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_SETUP_MARGIN
   DRT_END_ITER DRT_REPAIR_ROUNDS
 export FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_SETUP_MARGIN FLIGHT_HOLD_MARGIN FLIGHT_MAX_MOVE FLIGHT_UNDO_RADIUS FLIGHT_UNDO_ROUNDS
 export FLIGHT_FORCE_BUFFER
-FLIGHT_MAKE := $(MAKE) FLOW_DIR=$(FLIGHT_DIR) FINAL_SOURCE=$(FLIGHT_DIR)/flight3.odb SDC_FLOW=$(FLIGHT_SDC)
+FLIGHT_MAKE := $(MAKE) FLOW_DIR=$(FLIGHT_DIR) FINAL_SOURCE=$(FLIGHT_DIR)/flight4.odb SDC_FLOW=$(FLIGHT_SDC)
 FLIGHT_INPUTS := $(wildcard eco/flight/*) flow/route/eco_nets.tcl flow/route/eco_route.tcl flow/route/extract.tcl \
   $(COMMON) $(SDC_FILES) $(KIT_VIEWS) $(EXTRACT_RULES)
 FLIGHT_ECO = FLOW_DIR=$(FLIGHT_DIR) FLIGHT_BASE=$(FLOW_DIR) SDC_FLOW=$(FLIGHT_SDC) FLIGHT_PASS=$(1) \
   FLIGHT_FROM=$(2) FLIGHT_TO=$(FLIGHT_DIR)/flight$(1) FLIGHT_SLEW_MARGIN=$(word $(1),$(FLIGHT_SLEW_MARGIN)) \
   $(OPENROAD) -log $(FLIGHT_DIR)/logs/flight$(1).log eco/flight/eco.tcl
 
-# Three passes: each later one repairs what the reroute before it left, on
-# that pass's extraction.
+# Four passes: each later one repairs what the reroute before it left, on
+# that pass's extraction. In run r15_cts the third pass's reroute left one
+# net at 0.628 ns against 0.6 ns (its estimate crossed a macro that the
+# route goes round); a fourth pass buffered it and left none.
 .PHONY: flight flight-gds flight-signoff
-flight: $(FLIGHT_DIR)/flight3.odb
+flight: $(FLIGHT_DIR)/flight4.odb
 
 $(FLIGHT_DIR)/stamps/flight1: $(FLOW_DIR)/final.odb FORCE
 	@mkdir -p $(FLIGHT_DIR)/stamps $(FLIGHT_DIR)/logs $(FLIGHT_DIR)/reports
@@ -585,7 +587,14 @@ $(FLIGHT_DIR)/stamps/flight3: $(FLIGHT_DIR)/flight2.odb FORCE
 $(FLIGHT_DIR)/flight3.odb: $(FLIGHT_DIR)/stamps/flight3
 	$(call FLIGHT_ECO,3,$(FLIGHT_DIR)/flight2)
 
-flight-gds: $(FLIGHT_DIR)/flight3.odb
+$(FLIGHT_DIR)/stamps/flight4: $(FLIGHT_DIR)/flight3.odb FORCE
+	@$(STAMP) $@ $(call settings,$(FLIGHT_VARS)) "OPENROAD=$$(openroad -version)" \
+	  -- $(FLIGHT_DIR)/flight3.odb $(FLIGHT_DIR)/flight3_slow.spef $(FLIGHT_DIR)/flight3_fast.spef $(FLIGHT_INPUTS)
+
+$(FLIGHT_DIR)/flight4.odb: $(FLIGHT_DIR)/stamps/flight4
+	$(call FLIGHT_ECO,4,$(FLIGHT_DIR)/flight3)
+
+flight-gds: $(FLIGHT_DIR)/flight4.odb
 	$(FLIGHT_MAKE) gds
 
 # The ECO's own targets against the base: added and resized cells, moves,

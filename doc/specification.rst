@@ -508,7 +508,7 @@ The SRAM output load stage (``flow/route/loads.tcl``) reads the extraction once 
 Flight revision
 ---------------
 
-The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in three passes, each on the extraction of the database before it:
+The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in four passes, each on the extraction of the database before it (the fourth since run r15_cts, whose third pass's reroute left one net at 0.628 ns, a net whose estimate crossed the latency table's macro while its route goes round it; in a trial the fourth pass buffered it and left no net over 0.6 ns, setup +0.376 ns and hold +0.013 ns at 60 ps on its extraction):
 
 - from the second pass on, give every net that the pass before left over 0.6 ns on its extraction an ``sg13g2_buf_4`` beside its driver, since its routed wire is longer than the repair's estimate;
 - repair transition to 10% (first pass) or 15% (later passes) under 0.6 ns, then setup to 0.15 ns at slow_1p08V_125C, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only (the transition repair's buffer chains on the timestamp fan-out left -0.174 ns of setup after the second pass of run r14 before the setup repair was added);

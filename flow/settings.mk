@@ -193,13 +193,13 @@ KLAYOUT_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 MEASURE_STAGE ?= final
 
 # FLIGHT REVISION
-# The ECO's three passes repair transition to these many percent under
+# The ECO's four passes repair transition to these many percent under
 # 0.6 ns, setup to a margin, and hold to this margin over 60 ps of
 # uncertainty. The later passes
 # have the wider margin, since their new nets carry estimates; each also
 # buffers the nets that the pass before left over 0.6 ns (8 after the first
 # pass and 1 after the second in run r11).
-FLIGHT_SLEW_MARGIN := 10 15 15
+FLIGHT_SLEW_MARGIN := 10 15 15 15
 FLIGHT_CAP_MARGIN  := 10
 FLIGHT_HOLD_MARGIN := 0.02
 # Setup is repaired in every pass to this margin at the slow corner: in run
