@@ -86,7 +86,7 @@ The project needs OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KL
 
 ## Commands
 
-- `bash .ci/run` is the test command (passed at af3b8b3 from a clean clone with an empty HOME and THREADS=3 in 21 minutes: 8 passed, 0 failed; later commits change views, records and documents only): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the upset bench and its broken copy, a read of the flight sign-off configuration, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
+- `bash .ci/run` is the test command (passed at af3b8b3 from a clean clone with an empty HOME and THREADS=3 in 21 minutes: 8 passed, 0 failed; later commits change views, records, documents and the flight ECO's number of passes, none of which CI runs): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the upset bench and its broken copy, a read of the flight sign-off configuration, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
 - `make signoff THREADS=8` rebuilds everything from a clean checkout and signs off both revisions (run r13 did so at 5c827b6; the current flow has not yet been run that way in one command). `make base-signoff` does the base alone in `build/flow`: synthesis, floorplan, placement, clock tree, routing, the repair on extracted parasitics, useful skew, the SRAM output load stage, final database, GDS and hand-off views, then the measurements of the final database, the gate-level checks on its netlist and the sign-off command. `make flight-signoff` then runs the flight ECO on the base's final database in `build/flow/flight`, its final database, GDS, views, measurements and gate-level checks, the ECO's own target check (with the broken copy that must fail) and the flight sign-off. `RECORD=--record` renews `runs/signoff.csv`. Each stage is redone only when the content of its inputs changes (`flow/stamp.py`).
 - `make place`, `make cts`, `make route`, `make eco`, `make skew`, `make loads`, `make final`, `make gds`, `make views`, `make flight` stop at a stage; `make drc-extra` runs the drc check with the kit's extra rules on both revisions' GDS; `make measure MEASURE_STAGE=cts|grt|final` writes the own measurements; `make gate-checks` runs the scan flush and the four-state reset check, each with the broken copies that must fail; `make flight-targets` holds the flight ECO to its size, move and hold-buffer targets.
 - `make check-floorplan` holds the placed design to the floorplan and scan targets.
