@@ -136,4 +136,4 @@ Run r15_cts's flight ECO also undid no resize (``cts_flight_pass*.rpt``). Its pa
 Flight sign-off (r15_flight) and a fourth pass
 ----------------------------------------------
 
-The flight sign-off of run r15_cts failed ``electrical`` on the 7 pins of net30719 at slow_1p08V_125C, worst 0.6278 ns against 0.6 ns, in both modes (``signoff_flight_summary.txt``, which holds the checks finished when this record was written). The net is an ``sg13g2_buf_2`` whose loads lie on both sides of the latency table's macro; the third pass's estimate crossed the macro, and the route goes round it (771 um). A fourth pass of the same script on the third pass's database (``cts_flight_pass4_trial.rpt``) buffered it beside its driver, rerouted 8 wires, and left no net over 0.6 ns, setup +0.376 ns and hold +0.013 ns at 60 ps on its extraction. The flow now runs four passes (``FLIGHT_SLEW_MARGIN`` = 10 15 15 15); no sign-off has judged them yet.
+The flight sign-off of run r15_cts failed ``electrical`` on the 7 pins of net30719 at slow_1p08V_125C, worst 0.6278 ns against 0.6 ns, in both modes (``signoff_flight_summary.txt``: SIGNOFF FAIL, 29 checks passed, electrical failed). The net is an ``sg13g2_buf_2`` whose loads lie on both sides of the latency table's macro; the third pass's estimate crossed the macro, and the route goes round it (771 um). A fourth pass of the same script on the third pass's database (``cts_flight_pass4_trial.rpt``) buffered it beside its driver, rerouted 8 wires, and left no net over 0.6 ns, setup +0.376 ns and hold +0.013 ns at 60 ps on its extraction. The flow now runs four passes (``FLIGHT_SLEW_MARGIN`` = 10 15 15 15); no sign-off has judged them yet.
