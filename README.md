@@ -23,7 +23,7 @@ The routed base design of run r15_cts (flow of commit 4683426): bank B (HT2, HT3
 
 **Where the figures come from.** Run r15 is the development build of these changes, made stage by stage in build folders of their own (`runs/r15/record.rst`): r15_pl (commit 0580a1c: run r14's clock tree, routed through the SRAM load stage and the flight ECO) and r15_cts (commit 4683426: the planned clock tree and the guides, routed to the final database and signed off as described below). Figures marked r14 come from run r14 on the flow of d289ae1.
 
-**Run r15_cts's base sign-off.** `signoff run signoff/batroun_dau.toml` on run r15_cts's routed database passed every design check (29 of them, the full rtl check among them with no compare point left on random cycles) and failed only `record`, since its cell area (1.573e6 um2) and power (90.9 mW) lay outside the tolerance of run r14's recorded figures (1.648e6 um2, 109.1 mW). Run again with `--record` (r15_base), it renews `runs/signoff.csv` with run r15_cts's figures and gives **SIGNOFF PASS** (29 checks passed; `runs/r15/signoff_base_summary.txt`). Setup is met by +0.184 ns at slow_1p08V_125C with max RC and hold by +0.015 ns at fast_1p32V_m40C with min RC; 108,484 cells, 60.9% utilisation. On the flow's extraction of the final database clk_core's registers arrive at 1.715 to 1.976 ns at slow_1p08V_125C (skew 0.260 ns, against 0.537 ns in run r14) and 0.736 to 0.870 ns at fast_1p32V_m40C (0.135 ns); the SRAM clock pins lie -0.040 to +0.066 ns from the register mean; the clock trees take 10.6% of the block's power. The flight revision is not yet signed off on the current flow. Run r15_pl's flight ECO (on run r14's clock tree) ran its three passes with no resize undone and 0 DRC violations, leaving hold at 60 ps +0.001 ns and setup +0.241 ns on the flow's extraction (`runs/r15/pl_flight_pass*.rpt`); run r15_cts's flight ECO ran its three passes to a GDS with no resize undone, setup +0.373 ns and hold at 60 ps +0.008 ns on the flow's extraction, but the flow's own measurement of its final database shows one net over the 0.6 ns limit: net30719, an ``sg13g2_buf_2`` whose loads lie on both sides of the latency table's macro, at 0.628 ns at slow_1p08V_125C. The third pass's estimate crossed the macro where the route goes round it (771 um), and no later pass buffers it. Its flight sign-off (r15_flight) passed 29 checks and failed `electrical` alone, on that net's 7 pins (`runs/r15/signoff_flight_summary.txt`).
+**Run r15_cts's base sign-off.** `signoff run signoff/batroun_dau.toml` on run r15_cts's routed database passed every design check (29 of them, the full rtl check among them with no compare point left on random cycles) and failed only `record`, since its cell area (1.573e6 um2) and power (90.9 mW) lay outside the tolerance of run r14's recorded figures (1.648e6 um2, 109.1 mW). Run again with `--record` (r15_base), it renews the base rows of `runs/signoff.csv` with run r15_cts's figures (the flight rows still hold run r14_flight's, since run r15_flight failed) and gives **SIGNOFF PASS** (29 checks passed; `runs/r15/signoff_base_summary.txt`). Setup is met by +0.184 ns at slow_1p08V_125C with max RC and hold by +0.015 ns at fast_1p32V_m40C with min RC; 108,484 cells, 60.9% utilisation. On the flow's extraction of the final database clk_core's registers arrive at 1.715 to 1.976 ns at slow_1p08V_125C (skew 0.260 ns, against 0.537 ns in run r14) and 0.736 to 0.870 ns at fast_1p32V_m40C (0.135 ns); the SRAM clock pins lie -0.040 to +0.066 ns from the register mean; the clock trees take 10.6% of the block's power. The flight revision is not yet signed off on the current flow. Run r15_pl's flight ECO (on run r14's clock tree) ran its three passes with no resize undone and 0 DRC violations, leaving hold at 60 ps +0.001 ns and setup +0.241 ns on the flow's extraction (`runs/r15/pl_flight_pass*.rpt`); run r15_cts's flight ECO ran its three passes to a GDS with no resize undone, setup +0.373 ns and hold at 60 ps +0.008 ns on the flow's extraction, but the flow's own measurement of its final database shows one net over the 0.6 ns limit: net30719, an ``sg13g2_buf_2`` whose loads lie on both sides of the latency table's macro, at 0.628 ns at slow_1p08V_125C. The third pass's estimate crossed the macro where the route goes round it (771 um), and no later pass buffers it. Its flight sign-off (r15_flight) passed 29 checks and failed `electrical` alone, on that net's 7 pins (`runs/r15/signoff_flight_summary.txt`).
 
 **RTL freeze** is declared at commit 6da1e56; the one later RTL change is d355cf8, above. The scan netlist before the clock tree has 1,398,289 um2 of standard cells beside 584,030 um2 of macros, so a 56% starting utilisation gives a core of (584,030 + 1,398,289) / 0.56 = 3,539,855 um2; on the 1.6:1 east-west rectangle, in whole rows and sites, that is 2,376.96 x 1,489.32 um (die 2,417.28 x 1,534.68 um, 3,709,751 um2, which the sign-off limits of both revisions now hold). `CORE_AREA_UM2` holds that figure.
 
