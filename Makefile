@@ -597,6 +597,10 @@ $(FLIGHT_DIR)/flight4.odb: $(FLIGHT_DIR)/stamps/flight4
 flight-gds: $(FLIGHT_DIR)/flight4.odb
 	$(FLIGHT_MAKE) gds
 
+.PHONY: flight-picture
+flight-picture: $(FLIGHT_DIR)/final.odb
+	$(FLIGHT_MAKE) picture
+
 # The ECO's own targets against the base: added and resized cells, moves,
 # hold-buffer area (eco/flight/targets.py); flight-targets-broken passes only
 # when the check fails on a copy with one cell moved past the limit.
@@ -618,6 +622,19 @@ flight-signoff: flight-gds
 	$(MAKE) flight-model-check
 	signoff run signoff/$(DESIGN)_flight.toml -j $(THREADS) -D flow=$(FLIGHT_DIR) -D base=$(FLOW_DIR) $(RECORD) \
 	  --out build/signoff/$(DESIGN)_flight
+
+# RUN RECORD
+# The measurements that make signoff does not take (global route, congestion,
+# pictures), then the short reports of both revisions copied under
+# runs/$(RECORD_RUN) (flow/report/record_run.sh). Needs a finished make signoff.
+.PHONY: record-run
+record-run:
+	test -n "$(RECORD_RUN)" || { echo "record-run: give RECORD_RUN=<run name>"; exit 1; }
+	$(MAKE) measure MEASURE_STAGE=grt
+	$(MAKE) measure-congestion
+	$(MAKE) picture
+	$(MAKE) flight-picture
+	bash flow/report/record_run.sh build runs/$(RECORD_RUN)
 
 # KIT'S EXTRA DRC RULES
 # The sign-off configurations leave the kit's extra rules out, as at a release
