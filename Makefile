@@ -423,6 +423,41 @@ measure-clock-tree-broken: $(FLOW_DIR)/place.odb
 	  echo "measure-clock-tree-broken: PASS, the measurement fails without a tree"; \
 	fi
 
+# CONGESTION AT GLOBAL ROUTE
+# The global router's demand against its capacity per gcell and layer on the
+# global-route stage's database, routed again in a session of its own with
+# the stage's settings: a report and a map of the core. The measurement fails
+# unless its per-gcell sums equal the router's own table and its total
+# overflow the stage's overflow report. measure-congestion-broken passes only
+# when the measurement fails on each bad input: the clock-tree database,
+# which has no routing guides; an overflow report without its table's Total
+# row; and one that states an overflow of 7.
+CONGESTION_LABEL ?= $(FLOW_DIR)/grt.odb
+
+.PHONY: measure-congestion measure-congestion-broken
+measure-congestion: $(FLOW_DIR)/grt.odb
+	$(ODB_PY) -log $(LOGS)/measure_grt_congestion.log flow/measure/congestion.py $(FLOW_DIR)/grt.odb \
+	  $(REPORTS)/overflow_grt.rpt $(REPORTS)/measure_grt_congestion.rpt $(REPORTS)/measure_grt_congestion.png \
+	  "$(CONGESTION_LABEL)"
+
+BROKEN_CONGESTION := $(FLOW_DIR)/broken_congestion
+broken_congestion = \
+	if $(ODB_PY) -log $(BROKEN_CONGESTION)/$(1).log flow/measure/congestion.py $(2) $(3) \
+	    $(BROKEN_CONGESTION)/$(1).rpt $(BROKEN_CONGESTION)/$(1).png > $(BROKEN_CONGESTION)/$(1).out 2>&1; then \
+	  echo "measure-congestion-broken: FAIL, $(1): congestion was measured on a bad input"; exit 1; \
+	fi; \
+	grep -q "$(4)" $(BROKEN_CONGESTION)/$(1).out \
+	  || { echo "measure-congestion-broken: FAIL, $(1): the measurement stopped for another reason"; exit 1; }; \
+	echo "measure-congestion-broken: PASS, $(1): the measurement fails ($(4))"
+measure-congestion-broken: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.odb
+	@rm -rf $(BROKEN_CONGESTION) && mkdir -p $(BROKEN_CONGESTION)
+	@grep -v '^Total' $(REPORTS)/overflow_grt.rpt > $(BROKEN_CONGESTION)/no_total.rpt
+	@sed -e 's/^Global route overflow: [0-9]*/Global route overflow: 7/' \
+	  -e 's|^\(Total .*/ *\)[0-9][0-9]*$$|\17|' $(REPORTS)/overflow_grt.rpt > $(BROKEN_CONGESTION)/overflow_7.rpt
+	@$(call broken_congestion,no_guides,$(FLOW_DIR)/cts.odb,$(REPORTS)/overflow_grt.rpt,is not a global-routed database)
+	@$(call broken_congestion,no_total,$(FLOW_DIR)/grt.odb,$(BROKEN_CONGESTION)/no_total.rpt,lacks its table's Total row)
+	@$(call broken_congestion,overflow_7,$(FLOW_DIR)/grt.odb,$(BROKEN_CONGESTION)/overflow_7.rpt,disagrees with the stage's overflow report)
+
 # GATE-LEVEL CHECKS
 # Icarus, four-state, on a gate-level netlist with the kit's cell and SRAM
 # models. GATE_NETLIST is a Verilog netlist or a database (.odb), which is
