@@ -394,6 +394,8 @@ Routing layers and placement density:
 - The SRAM flops stand beside their pins (``flow/place/sram_flops.py``): every flop whose D pin an SRAM output drives (capture) or whose Q drives an SRAM input (launch) is placed before global placement in the rows just outside the macro's halo on its pin edge, as near the centroid of its SRAM pins as the rows allow, and fixed until global placement ends. The flops keep twice their width free to their right from one another, so that they fill a third of their rows and leave room for the clock, repair and hold buffers beside them. A launch flop that drives the same pin of two macros (the address and data of HT0 and HT1, of HT2 and HT3, and of NP0 and NP1) stands between them.
 - The floorplan check (``flow/check/floorplan_targets.py``) holds the placed design to an aspect within 1% of 1.6:1, utilisation from 54% to 62%, the orientations above, bank B within one row of the north edge, bank A on the south edge, a bank B channel of at least 100 um, no cell but macro ties in a halo, every signal pin on its edge and on Metal2 to Metal5, and grid layers that include Metal5 and TopMetal1 but not TopMetal2.
 
+``flow/measure/congestion.py`` (``make measure-congestion``) maps the global route: it routes the global-route stage's database again with the stage's settings and reports, per 7.2 um gcell and layer, the demand against the capacity left after the adjustments and the blockages, the shares of gcells and of 21.6 um tiles over 80%, 90% and 100%, the ten worst tiles, and a map of the core by worst layer. It fails on a database without routing guides, when its sums of capacity, demand and overflow differ from the router's own table, and when the overflow differs from the stage's report (``make measure-congestion-broken``). In run r15_cts Metal2 and Metal3 carry 57.9% and 57.5% of their capacity and Metal4 and Metal5 27.0% and 27.5%, with overflow 0; the highest tiles lie in the array's centre and in the gaps between NP0 and NP1 and between NP1 and LT, not in bank B's channel.
+
 Power grid
 ----------
 

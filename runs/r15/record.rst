@@ -99,6 +99,42 @@ Densest 40 x 20 um window over the core rows, standard cells over row area (``fl
 
 At placement in run r15's first trial the rows below the next-pointer store reached 0.975: the launch flops shared by NP0 and NP1 stand in the gap between them, and their hold delay cells and repair buffers filled every free site. Two causes were read there and in run r14's clock-tree database. The legaliser packs each repair's buffers into the gaps beside their drivers; every cell now keeps one free site to its right before routing. And the clock tree used ``sg13g2_buf_16`` for all of its 3,011 buffers (8.4% of the standard-cell area), which took the run r14 windows from 0.947 at placement to 0.998 after the tree; the planned tree uses ``sg13g2_buf_8`` at the leaves. The densest windows after the tree hold ``sg13g2_buf_16`` buffers that the builder still places under the clock gates.
 
+Congestion at global route
+--------------------------
+
+Run r15_cts's global-route database, routed again with the stage's settings (``make measure-congestion``; ``cts_grt_congestion.rpt``, ``cts_grt_congestion.png``). The per-gcell sums of capacity, demand and overflow equal the router's own table on every layer, and the overflow is 0 as in the stage's report. The route stored in the database demands within 1% of this one on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Tracks a gcell (7.2 um)
+     - Gcells over 90%
+     - 21.6 um tiles over 90%
+   * - Metal2 (V, 0.65)
+     - 57.9%
+     - 4.1
+     - 36.9%
+     - 5.9%
+   * - Metal3 (H, 0.5)
+     - 57.5%
+     - 8.0
+     - 14.9%
+     - 2.9%
+   * - Metal4 (V, 0.15)
+     - 27.0%
+     - 10.2
+     - 1.1%
+     - 0.1%
+   * - Metal5 (H, 0.15)
+     - 27.5%
+     - 12.6
+     - 0.7%
+     - 0.2%
+
+With four Metal2 tracks a gcell one wire more or less moves a gcell by a quarter, so a third of the Metal2 gcells stand full at overflow 0; the 21.6 um tiles show where the demand lies. It is highest in the array between bank A and the row of NP0, NP1 and LT, most of all in its centre (x 900 to 1500 um, y 400 to 900 um: Metal2 75%, Metal3 73%), and in the two gaps of that row, which carry the wires between bank B's side and the array: the 40 um gap between NP0 and NP1, where their shared launch flops also stand (Metal2 91%, Metal4 86%; five full Metal2 tiles in a column at x 778 to 799 um), and the 120 um gap between NP1 and LT (Metal4 74%). Bank B's channel is not a hot spot (Metal2 33%, Metal3 48%, Metal4 5.5%, Metal5 25%), nor are the pin edges (100 um strips, west and east: Metal3 45% and 48%, Metal2 62% and 64%). The channel's mouths and the gap between HT0 and HT1 stay under 30%.
+
 Clock tree
 ----------
 
