@@ -666,7 +666,7 @@ flight-signoff: flight-gds
 record-run:
 	test -n "$(RECORD_RUN)" || { echo "record-run: give RECORD_RUN=<run name>"; exit 1; }
 	$(MAKE) measure MEASURE_STAGE=grt
-	$(MAKE) measure-congestion
+	$(MAKE) measure-congestion CONGESTION_LABEL="run $(RECORD_RUN)"
 	$(MAKE) picture
 	$(MAKE) flight-picture
 	bash flow/report/record_run.sh build runs/$(RECORD_RUN)
