@@ -157,5 +157,9 @@ for name in VIA_LAYERS:
     if final_vias[name] < def_vias[name]:
         fail(f"{name}: {final_vias[name]} via shapes in the GDS against {def_vias[name]} in the DEF")
 
-final.write(out_gds)
+# No timestamps in the library and structure headers: two builds of the same
+# database then give the same bytes, so the GDS's sha256 identifies a layout.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out_gds, save_options)
 print(f"gds: wrote {out_gds}, {final.cells()} cells")
