@@ -326,6 +326,50 @@ views-commit: $(VIEWS).lef
 flight-views-commit: flight-gds
 	$(FLIGHT_MAKE) views-commit VIEWS_REV=flight
 
+# HAND-OFF TABLES
+# doc/handoff_tables.rst holds the figure tables of the hand-off note: pins
+# and budgets, clock insertion, scan chains, size by unit, sign-off figures,
+# flight changes and the deliverables' sha256. flow/report/handoff_tables.py
+# writes it from a finished build of both revisions, their sign-off reports
+# (build/signoff), the committed views and the committed constraints; it
+# builds nothing, so the build and both sign-offs must have run. HANDOFF_RUN
+# names the run in the file's header and must be given; HANDOFF_SIGNOFF names
+# another sign-off folder.
+HANDOFF_RUN ?=
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_ARGS = --flow $(FLOW_DIR) --flight $(FLIGHT_DIR) --signoff $(HANDOFF_SIGNOFF) --views views \
+  --sdc flow/sdc --modes "$(VIEW_MODES)" --design $(DESIGN)
+.PHONY: handoff-tables handoff-tables-broken
+handoff-tables:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff-tables: name the run, HANDOFF_RUN=NAME"; exit 1; }
+	$(PYTHON) flow/report/handoff_tables.py $(HANDOFF_ARGS) --run $(HANDOFF_RUN) --out doc/handoff_tables.rst
+
+# handoff-tables-broken passes only when the generator stops, with the
+# message that names the break and without writing its output, on each copy
+# of its inputs with one thing broken (flow/report/handoff_break.py, copies
+# in $(HANDOFF_BROKEN)): a report.json without its power section, the
+# constraints without one port's budget, a Liberty model without one clock's
+# latest insertion, a scan chain list one flop short.
+HANDOFF_BROKEN := build/handoff_broken
+# $(call handoff_fails,CASE,OVERRIDE,MESSAGE)
+define handoff_fails
+	$(PYTHON) flow/report/handoff_break.py $(1) --out $(HANDOFF_BROKEN)/$(1) --design $(DESIGN) \
+	  --signoff $(HANDOFF_SIGNOFF) --sdc flow/sdc --views views --flow $(FLOW_DIR)
+	@if $(PYTHON) flow/report/handoff_tables.py $(HANDOFF_ARGS) $(2) $(HANDOFF_BROKEN)/$(1) --run broken \
+	  --out $(HANDOFF_BROKEN)/$(1).rst 2> $(HANDOFF_BROKEN)/$(1).log; then \
+	  echo "handoff-tables-broken: the generator passed on $(1)"; exit 1; fi
+	@test ! -e $(HANDOFF_BROKEN)/$(1).rst || { echo "handoff-tables-broken: $(1) left an output"; exit 1; }
+	@grep -F "$(3)" $(HANDOFF_BROKEN)/$(1).log || { echo "handoff-tables-broken: $(1) stopped on another message:"; \
+	  cat $(HANDOFF_BROKEN)/$(1).log; exit 1; }
+endef
+handoff-tables-broken:
+	@mkdir -p $(HANDOFF_BROKEN)
+	$(call handoff_fails,nopower,--signoff,checks has no 'power')
+	$(call handoff_fails,nobudget,--sdc,port cmd_ready has neither a set_output_delay)
+	$(call handoff_fails,noinsertion,--views,lacks the max clock tree path)
+	$(call handoff_fails,shortchain,--flow,its header says)
+	@echo "handoff-tables-broken: the generator stopped on each of the 4 broken copies"
+
 # rebuilt-broken passes only when sign-off's rebuilt check fails on a copy
 # of the committed base views with one line changed: one setup value of the
 # slow model moved by 0.1 ns.
