@@ -338,7 +338,7 @@ flight-views-commit: flight-gds
 HANDOFF_RUN ?=
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_ARGS = --flow $(FLOW_DIR) --flight $(FLIGHT_DIR) --signoff $(HANDOFF_SIGNOFF) --views views \
-  --sdc flow/sdc --modes "$(VIEW_MODES)" --design $(DESIGN)
+  --sdc flow/sdc --flight-sdc $(dir $(FLIGHT_SDC)) --modes "$(VIEW_MODES)" --design $(DESIGN)
 .PHONY: handoff-tables handoff-tables-broken
 handoff-tables:
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff-tables: name the run, HANDOFF_RUN=NAME"; exit 1; }
@@ -364,6 +364,7 @@ define handoff_fails
 endef
 handoff-tables-broken:
 	@mkdir -p $(HANDOFF_BROKEN)
+	$(PYTHON) -m pytest -q flow/report
 	$(call handoff_fails,nopower,--signoff,checks has no 'power')
 	$(call handoff_fails,nobudget,--sdc,port cmd_ready has neither a set_output_delay)
 	$(call handoff_fails,noinsertion,--views,lacks the max clock tree path)

@@ -55,6 +55,7 @@ def arguments():
     parser.add_argument("--run", required=True, help="the run name printed in the header")
     parser.add_argument("--out", required=True, help="the .rst file to write")
     parser.add_argument("--sdc", default="flow/sdc", help="the committed constraint folder")
+    parser.add_argument("--flight-sdc", default="eco/flight", help="the flight revision's mode constraints")
     parser.add_argument("--modes", default="func shift", help="the modes whose SDC the views hold")
     parser.add_argument("--design", default=os.environ.get("DESIGN", "batroun_dau"), help="the design's name")
     return parser.parse_args()
@@ -231,9 +232,13 @@ def section_pins(context):
     for name, direction in directions.items():
         layers, edge, low, high = places[name]
         per_mode = []
-        for mode in modes:
+        for mode, flight_mode in zip(modes, context["flight_modes"]):
             clock, value = budget(mode, name, direction)
             per_mode.append((clock, value, drive(mode, name, direction)))
+            need((clock, value, drive(mode, name, direction)) ==
+                 (*budget(flight_mode, name, direction), drive(flight_mode, name, direction)),
+                 f"constraints, mode {mode.name}: port {name} has another budget, driver or load in the flight "
+                 f"revision ({', '.join(flight_mode.files)}); the pin table holds one set")
             references.update(word for word in ("(mean)", "(edge)") if word in clock)
         attributes[name] = (direction, layers, edge, tuple(per_mode))
     lines = heading("Pins")
@@ -250,7 +255,7 @@ def section_pins(context):
         f"(the reference pin that the sign-off helper's at_mean_arrival picks), one marked (edge) from the "
         f"clock's edge at its port. A port without a budget shows the statement that explains it: its clock, "
         f"its case analysis or its asynchronous bound. The driver and load are the SDC's set_driving_cell and "
-        f"set_load.",
+        f"set_load. The flight revision's constraints give every port the same budget, driver and load.",
         "",
     ]
     need(references, "constraints: no port budget at all")
@@ -269,6 +274,22 @@ def section_pins(context):
     header = ["Port", "Dir", "Width", "Layer", "Edge", "Position (um)", "Clock"] + \
              [f"{mode.name}: max / min (ns)" for mode in modes] + ["Driver or load"]
     lines += list_table(header, rows)
+
+    folders = {revision: os.path.dirname(revision_modes[0].files[0])
+               for revision, revision_modes in (("base", modes), ("flight", context["flight_modes"]))}
+    lines += [f"The clocks and limits of each mode, from each revision's constraints ({folders['base']} for the "
+              f"base, {folders['flight']} for the flight revision):", ""]
+    rows = []
+    for revision, revision_modes in (("base", modes), ("flight", context["flight_modes"])):
+        for mode in revision_modes:
+            where = f"constraints, {revision} mode {mode.name}"
+            need(set(mode.uncertainty) == {"setup", "hold"}, f"{where}: no setup and hold clock uncertainty")
+            need(mode.max_transition is not None, f"{where}: no set_max_transition")
+            rows.append([revision, mode.name,
+                         ", ".join(f"{clock} {ns(period)} ns" for clock, (period, _) in sorted(mode.clocks.items())),
+                         ns(mode.uncertainty["setup"]), ns(mode.uncertainty["hold"]), ns(mode.max_transition)])
+    lines += list_table(["Revision", "Mode", "Clock periods", "Setup uncertainty (ns)", "Hold uncertainty (ns)",
+                         "Max transition (ns)"], rows)
 
     supplies = [pin for pin in macro.pins.values() if pin.use in ("POWER", "GROUND")]
     need(supplies, "LEF: no POWER or GROUND pin")
@@ -621,6 +642,10 @@ def section_signoff(context):
             "macros": f"{number(report.figure('macro_area_um2'))} um2",
             "wire": f"{number(report.figure('wire_length_um') / 1000.0, 1)} mm",
             "drc": number(report.figure("drc_violations")),
+            "registers": number(report.figure("registers")),
+            "bench": f"admission every {ns(report.figure('bench_admit_interval'))}, completion every "
+                     f"{ns(report.figure('bench_cpl_interval'))}, correction to selection in "
+                     f"{ns(report.figure('bench_correction_cycles'))} clk_core cycles",
             "periods": ", ".join(f"{clock_name} {ns(report.figure(f'period_{clock_name}_ns'))} ns"
                                  for clock_name in sorted(context["modes"][0].clocks)),
         }
@@ -632,7 +657,8 @@ def section_signoff(context):
                        ("internal / switching / leakage power", "split"), ("SRAM macros' power", "macro"),
                        ("static IR drop per rail, worst point", "ir"), ("utilisation (cells and macros over the core)", "util"),
                        ("die", "die"), ("core", "core"), ("standard cells", "cells"), ("SRAM macro area", "macros"),
-                       ("routed wire length", "wire"), ("DRC violations", "drc")):
+                       ("registers", "registers"), ("routed wire length", "wire"), ("DRC violations", "drc"),
+                       ("bench workload throughput and latency", "bench")):
         row(label, [per[revision][key] for revision in REVISIONS])
     lines += list_table(["Figure", "Base", "Flight"], rows)
 
@@ -762,13 +788,15 @@ def main():
                  if pin.use in ("SIGNAL", "CLOCK")}
         context["modes"] = [sdc_read.read_mode(args.sdc, mode, ports) for mode in args.modes.split()]
         need(context["modes"], "no mode given")
+        need(os.path.isdir(args.flight_sdc), f"input folder {args.flight_sdc} is missing")
+        context["flight_modes"] = [sdc_read.read_mode(args.sdc, mode, ports, args.flight_sdc) for mode in args.modes.split()]
         context["netlist"] = {"base": netlist_read.read(os.path.join(args.flow, "final.v")),
                               "flight": netlist_read.read(os.path.join(args.flight, "final.v"))}
         context["signoff"] = {"base": signoff_read.Report(os.path.join(args.signoff, args.design, "report.json")),
                               "flight": signoff_read.Report(os.path.join(args.signoff, f"{args.design}_flight", "report.json"))}
 
         command = " ".join(shlex.quote(word) for word in [os.path.relpath(sys.argv[0])] + sys.argv[1:])
-        lines = [f".. Generated by 'python3 {command}' from run {args.run}; do not edit: rerun the command.", ""]
+        lines = [f'.. Generated by the command "python3 {command}" from run {args.run}; do not edit: rerun the command.', ""]
         lines += [f"Figures of run {args.run}, both revisions.", ""]
         lines += section_pins(context)
         lines += section_clocks(context)

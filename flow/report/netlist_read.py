@@ -188,7 +188,7 @@ def attribute(netlist, rows, units, cells, macros):
         named = sorted({net.split(".", 1)[0] for net in outputs[name] if "." in net and net.split(".", 1)[0] in units})
         if len(named) == 1:
             label[name] = named[0]
-            rules["by the unit its output net names"] += 1
+            rules["by the unit that their output net names"] += 1
 
     def spread(neighbours, rule):
         """A search from every cell with a unit, one distance at a time."""
@@ -220,9 +220,9 @@ def attribute(netlist, rows, units, cells, macros):
             frontier = reached
 
     # RULE 2: the unit of the nearest unit cell it feeds, searched backwards from those cells.
-    spread(fed_by, "by the nearest unit cell it feeds")
+    spread(fed_by, "by the nearest unit cell that they feed")
     # RULE 3: the unit of the nearest unit cell that feeds it.
-    spread(feeds, "by the nearest unit cell that feeds it")
+    spread(feeds, "by the nearest unit cell that feeds them")
 
     result = dict(rows)
     for name in numbered:

@@ -6,11 +6,13 @@ braces, '$variables', '{*}' expansion and the object commands in brackets.
 Any other command, option or construct stops the reader, so that a
 constraint it does not understand never drops out of the tables unseen.
 
-A sourced file is read from the folder of the file that sources it, by its
-name, so that a copy of the constraint folder reads as a whole. A sourced
-file outside that folder is accepted only when it is the sign-off helper
-that defines at_mean_arrival; '[at_mean_arrival CLOCK]' then stands for
-'-clock CLOCK' counted from the registers' mean clock arrival.
+Sourced files are named from the repository's root. One named in the
+constraint folder (flow/sdc/NAME) is read from the folder given to the
+reader, so that a copy of that folder reads as a whole; the flight
+revision's constraints (eco/flight/) source the base's that way. An absolute
+path is accepted only for the sign-off helper that defines at_mean_arrival;
+'[at_mean_arrival CLOCK]' then stands for '-clock CLOCK' counted from the
+registers' mean clock arrival.
 """
 
 import os
@@ -19,6 +21,7 @@ import re
 from rst import Missing, need, read_text
 
 MEAN_ARRIVAL = "the registers' mean clock arrival"
+CONSTRAINT_FOLDER = "flow/sdc/"
 
 
 class Mode:
@@ -148,8 +151,9 @@ def split_words(command, where):
 
 
 class Reader:
-    def __init__(self, mode):
+    def __init__(self, mode, sdc_dir):
         self.mode = mode
+        self.sdc_dir = sdc_dir
         self.variables = {}
 
     # VALUES
@@ -260,6 +264,7 @@ class Reader:
     # COMMANDS
     def run_file(self, path):
         self.mode.files.append(path)
+        need(len(self.mode.files) < 50, f"{path}: more than 50 files sourced, a loop")
         for line, command in split_commands(read_text(path, "constraint file"), path):
             self.run(command, f"{path}:{line}", path)
 
@@ -269,10 +274,12 @@ class Reader:
         if name == "source":
             need(len(words) == 2 and words[1][0] == "plain", f"{where}: source with options: {command}")
             target = words[1][1]
-            local = os.path.join(os.path.dirname(path), os.path.basename(target))
-            if not os.path.isabs(target):
-                need(os.path.isfile(local), f"{where}: sourced file {os.path.basename(target)} is not in {os.path.dirname(path)}")
+            if target.startswith(CONSTRAINT_FOLDER):
+                local = os.path.join(self.sdc_dir, target[len(CONSTRAINT_FOLDER):])
+                need(os.path.isfile(local), f"{where}: sourced file {target} is not in {self.sdc_dir}")
                 return self.run_file(local)
+            if not os.path.isabs(target):
+                return self.run_file(target)
             helper = read_text(target, "sourced file")
             need(re.search(r"^proc at_mean_arrival\b", helper, re.M),
                  f"{where}: sourced file {target} lies outside the constraint folder and is not the mean-arrival helper")
@@ -379,11 +386,11 @@ class Design:
     pass
 
 
-def read_mode(sdc_dir, name, ports):
-    """The constraints of mode NAME: SDC_DIR/NAME.sdc and the files it sources."""
-    path = os.path.join(sdc_dir, f"{name}.sdc")
+def read_mode(sdc_dir, name, ports, mode_dir=None):
+    """The constraints of mode NAME: MODE_DIR/NAME.sdc (MODE_DIR defaults to SDC_DIR) and the files it sources."""
+    path = os.path.join(mode_dir or sdc_dir, f"{name}.sdc")
     need(os.path.isfile(path), f"constraints: no {path} for mode {name}")
     mode = Mode(name, ports)
-    Reader(mode).run_file(path)
+    Reader(mode, sdc_dir).run_file(path)
     need(mode.clocks, f"{path}: no create_clock")
     return mode
