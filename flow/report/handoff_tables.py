@@ -333,8 +333,7 @@ def section_clocks(context):
         need(not line.strip().startswith(("set_driving_cell", "set_timing_derate", "source")),
              f"{views_sdc}: '{line.strip()}': the Liberty models no longer start at an undriven, underated pin")
     func = context["modes"][0]
-    drivers = sorted({" ".join(str(word) for word in func.drivers[clock] if word) for clock in clocks
-                      if clock in func.drivers})
+    drivers = sorted({drive(func, clock, "INPUT") for clock in clocks})
     lines = heading("Clock insertion delay")
     lines += [
         "Clock insertion delay per clock pin, from the committed Liberty models of each revision. OpenROAD's "
@@ -360,8 +359,8 @@ def section_clocks(context):
     lines += [
         "The flow's own measurement of each final database (flow/measure/clocks.tcl, reports "
         "reports/measure_final_clocks_CORNER.rpt of each build folder) takes each register's clock arrival "
-        "midway between the early and the late path, on the flow's extraction, with the clock ports driven as "
-        f"the constraints say ({'; '.join(drivers) or 'no driving cell'}). Its spread over the registers is the "
+        "midway between the early and the late path, on the flow's extraction, with each clock port "
+        f"{' or '.join(drivers)} as the constraints set. Its spread over the registers is the "
         "skew; the SRAM clock pins are given against the registers' mean.",
         "",
     ]
@@ -416,7 +415,14 @@ def section_clocks(context):
 
 def section_scan(context):
     path = os.path.join(context["flow"], "place", "scan_chains.txt")
-    chains = reports_read.scan_chains(path)
+    flops = []
+    chains = reports_read.scan_chains(path, flops)
+    for revision in REVISIONS:
+        instances = context["netlist"][revision].instances
+        absent = [flop for flop in flops if flop not in instances]
+        need(not absent, f"{path}: {len(absent)} of its {len(flops)} flops are not in the {revision} revision's "
+             f"final netlist (first: {absent[:1]}): the list is not of this build")
+    need(len(set(flops)) == len(flops), f"{path}: a flop stands in two places of the chains")
     ports = context["lef"]["base"].pins
     clocks = context["modes"][0].clocks
     rows = []
@@ -431,12 +437,13 @@ def section_scan(context):
     lengths = [chain[4] for chain in chains]
     lines = heading("Scan chains")
     lines += [
-        f"The scan chains as stitched after global placement (place/scan_chains.txt of the base build; the "
-        f"flight ECO adds and resizes buffers only, and its gate-level checks use the same list). "
-        f"{len(chains)} chains, "
+        f"The scan chains as stitched after global placement (place/scan_chains.txt of the base build). Every "
+        f"flop of the list is in both revisions' final netlists. {len(chains)} chains, "
         + ", ".join(f"{number(count)} flops on {clock}" for clock, count in sorted(per_clock.items()))
         + f"; the shortest chain is {100.0 * (max(lengths) - min(lengths)) / max(lengths):.1f}% shorter than the "
-        f"longest. Shift runs with test_mode and scan_en at 1 (see the shift budgets in the pin table).",
+        f"longest. Case analysis of each mode: "
+        + "; ".join(f"{mode.name} holds " + ", ".join(f"{port} at {value}" for port, value in sorted(mode.cases.items()))
+                    for mode in context["modes"] if mode.cases) + ".",
         "",
     ]
     lines += list_table(["Chain", "Clock", "Scan in", "Scan out", "Length (flops)"], rows)

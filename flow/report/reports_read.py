@@ -48,8 +48,12 @@ def clocks(path):
     return result
 
 
-def scan_chains(path):
-    """flow/place/scan_stitch.py's chain list: [(chain, clock, scan_in, scan_out, flops)]."""
+def scan_chains(path, flops=None):
+    """flow/place/scan_stitch.py's chain list: [(chain, clock, scan_in, scan_out, flops)].
+
+    FLOPS, a list, receives every flop's instance name in chain order, with
+    the database's escapes before brackets taken out.
+    """
     chains = []
     counted = None
     for number, line in enumerate(read_text(path, "scan chain list").splitlines(), 1):
@@ -64,6 +68,8 @@ def scan_chains(path):
             continue
         need(counted is not None and re.match(r"^  \S+$", line), f"{where}: scan chain line not understood: {line}")
         counted[1] += 1
+        if flops is not None:
+            flops.append(line.strip().replace("\\[", "[").replace("\\]", "]"))
     need(chains, f"{path}: no chain")
     need(counted[0] == counted[1], f"{path}: last chain lists {counted[1]} flops, its header says {counted[0]}")
     return chains
