@@ -554,9 +554,9 @@ def section_size(context):
     signoff = {revision: context["signoff"][revision] for revision in REVISIONS}
     lines = heading("Size by unit")
     lines += [
-        f"Cells of each revision's final netlist (final.v of each build folder, written without fillers), with "
-        f"standard-cell area from the slow Liberty's area attributes (um2) and the SRAMs' area from their LEF "
-        f"sizes. The counting rules:",
+        "Cells of each revision's final netlist (final.v of each build folder, written without fillers), with "
+        "standard-cell area from the slow Liberty's area attributes (um2) and the SRAMs' area from their LEF "
+        "sizes. The counting rules:",
         "",
         "- An instance whose name begins with a first-level unit (``\\u_pred_array.``) counts in that unit: "
         "registers, clock gates and SRAMs keep their RTL names. The units are the first-level instances of "

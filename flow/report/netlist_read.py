@@ -21,7 +21,7 @@ Counting rules (the tables print them):
 import collections
 import re
 
-from rst import Missing, need, read_text
+from rst import need, read_text
 
 # Rows by cell type, before any name rule.
 TYPE_KINDS = [
