@@ -529,8 +529,7 @@ def section_size(context):
     kind_keys = sorted((key for key in keys if key[0] == "kind"), key=lambda key: kind_order.index(key[1]))
 
     def cells_area(revision, key):
-        entry = counts[revision]["rows"].get(key, [0, 0.0])
-        return entry
+        return counts[revision]["rows"].get(key, [0, 0.0])
 
     rows = []
     for key in unit_keys + kind_keys:
@@ -603,7 +602,7 @@ def section_size(context):
                        for cell in differing) + "." if differing else ", as the Liberty does."),
         "",
     ]
-    return lines, counts
+    return lines
 
 
 # SIGN-OFF
@@ -686,7 +685,7 @@ def section_signoff(context):
 
 # FLIGHT CHANGES
 
-def section_flight(context, counts):
+def section_flight(context):
     path = os.path.join(context["flight"], "reports", "flight_targets.rpt")
     targets = reports_read.flight_targets(path)
     base_instances = len(context["netlist"]["base"].instances)
@@ -842,10 +841,9 @@ def main():
         lines += section_pins(context)
         lines += section_clocks(context)
         lines += section_scan(context)
-        size_lines, counts = section_size(context)
-        lines += size_lines
+        lines += section_size(context)
         lines += section_signoff(context)
-        lines += section_flight(context, counts)
+        lines += section_flight(context)
         lines += section_deliverables(context)
     except Missing as error:
         print(f"handoff_tables: {error}", file=sys.stderr)
