@@ -409,9 +409,9 @@ def section_clocks(context):
     modes = " / ".join(mode.name for mode in context["modes"])
     lines += list_table(["Clock", "Corner", f"Base mean arrival, {modes} (ns)", f"Flight mean arrival, {modes} (ns)"], rows)
     rows = [[name, *(f"{context['signoff'][revision].figure(key):.3f}" for revision in REVISIONS)]
-            for name, key in (("register clock skew, worst clock and corner (ns)", "clock_skew_ns"),
-                              ("port-register skew from the mean, worst (ns)", "port_skew_ns"),
-                              ("slowest clock-pin transition (ps)", "clock_slew_ps"))]
+            for name, key in (("register clock skew, clock_skew_ns (ns)", "clock_skew_ns"),
+                              ("port registers' skew from the mean, port_skew_ns (ns)", "port_skew_ns"),
+                              ("slowest clock-pin transition, clock_slew_ps (ps)", "clock_slew_ps"))]
     lines += list_table(["Sign-off clock figure", "Base", "Flight"], rows)
     return lines
 
