@@ -252,7 +252,7 @@ def section_pins(context):
         f"Budgets come from the committed constraints of each mode ({', '.join(mode.name for mode in modes)}): "
         f"'in MAX / MIN' is the set_input_delay and 'out MAX / MIN' the set_output_delay in ns, outside the block, "
         f"against the clock named. A clock marked (mean) is counted from the registers' mean clock arrival "
-        f"(the reference pin that the sign-off helper's at_mean_arrival picks), one marked (edge) from the "
+        f"(the reference pin that sign-off's at_mean_arrival procedure picks), one marked (edge) from the "
         f"clock's edge at its port. A port without a budget shows the statement that explains it: its clock, "
         f"its case analysis or its asynchronous bound. The driver and load are the SDC's set_driving_cell and "
         f"set_load. The flight revision's constraints give every port the same budget, driver and load.",

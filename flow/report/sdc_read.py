@@ -10,7 +10,7 @@ Sourced files are named from the repository's root. One named in the
 constraint folder (flow/sdc/NAME) is read from the folder given to the
 reader, so that a copy of that folder reads as a whole; the flight
 revision's constraints (eco/flight/) source the base's that way. An absolute
-path is accepted only for the sign-off helper that defines at_mean_arrival;
+path is accepted only for sign-off's file that defines at_mean_arrival;
 '[at_mean_arrival CLOCK]' then stands for '-clock CLOCK' counted from the
 registers' mean clock arrival.
 """
@@ -282,7 +282,7 @@ class Reader:
                 return self.run_file(target)
             helper = read_text(target, "sourced file")
             need(re.search(r"^proc at_mean_arrival\b", helper, re.M),
-                 f"{where}: sourced file {target} lies outside the constraint folder and is not the mean-arrival helper")
+                 f"{where}: sourced file {target} lies outside the constraint folder and is not sign-off's mean-arrival procedure file")
             return None
         if name == "if":
             # Only clock propagation may be conditional: it changes no port constraint.
