@@ -677,9 +677,12 @@ $(FLIGHT_DIR)/flight4.odb: $(FLIGHT_DIR)/stamps/flight4
 flight-gds: $(FLIGHT_DIR)/flight4.odb
 	$(FLIGHT_MAKE) gds
 
-.PHONY: flight-picture
+.PHONY: flight-picture flight-views
 flight-picture: $(FLIGHT_DIR)/final.odb
 	$(FLIGHT_MAKE) picture
+
+flight-views: flight-gds
+	$(FLIGHT_MAKE) views
 
 # The ECO's own targets against the base: added and resized cells, moves,
 # hold-buffer area (eco/flight/targets.py); flight-targets-broken passes only
