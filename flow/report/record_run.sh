@@ -24,7 +24,13 @@ copy() {  # copy SOURCE NAME
 }
 
 # BASE REVISION: layout, global route, clock tree, closure stages, final.
-copy "$base/reports/final.png"                          routed.png
+# The layout pictures at 900 px wide (ImageMagick), small enough to commit.
+shrink() {  # shrink SOURCE NAME
+  test -s "$1" || { echo "record_run: missing or empty $1" >&2; exit 1; }
+  command -v convert >/dev/null || { echo "record_run: no ImageMagick convert" >&2; exit 1; }
+  convert "$1" -resize 900x "$out/$2"
+}
+shrink "$base/reports/final.png"                        routed_small.png
 copy "$base/reports/congestion.rpt"                     grt_congestion_summary.rpt
 copy "$base/reports/overflow_grt.rpt"                   grt_overflow.rpt
 for f in congestion.png congestion.rpt; do
@@ -66,7 +72,7 @@ for f in setup_slow hold_fast hold_histogram_fast clocks_slow clocks_fast transi
   copy "$flight/reports/measure_final_$f.rpt"           flight_final_$f.rpt
 done
 copy "$flight/reports/measure_final_density.png"        flight_final_density.png
-copy "$flight/reports/final.png"                        flight_routed.png
+shrink "$flight/reports/final.png"                      flight_routed_small.png
 
 # SIGN-OFF: worst path per mode, corner and check of each revision.
 here=$(dirname "$0")
