@@ -30,16 +30,16 @@ batroun_dau_flight,bench_one_die_burst_interval,2
 batroun_dau_flight,bench_one_die_interval,6
 batroun_dau_flight,bench_saturated_end_ns,71861
 batroun_dau_flight,bench_saturated_start_ns,11801
-batroun_dau_flight,cell_area_um2,1.65535e+06
+batroun_dau_flight,cell_area_um2,1.5807e+06
 batroun_dau_flight,core_area_um2,3.54005e+06
 batroun_dau_flight,die_area_um2,3.70975e+06
 batroun_dau_flight,excepted_endpoints,560
 batroun_dau_flight,exceptions,11
-batroun_dau_flight,hold_slack_ns,0.017181
+batroun_dau_flight,hold_slack_ns,0.007023
 batroun_dau_flight,max_delays_ns,7.5
 batroun_dau_flight,period_ns,7.5
-batroun_dau_flight,power_mw,109.185
-batroun_dau_flight,setup_slack_ns,0.256589
-batroun_dau_flight,synth_cells,97782
-batroun_dau_flight,timed_endpoints,45502
-batroun_dau_flight,wire_length_um,5.87099e+06
+batroun_dau_flight,power_mw,90.9558
+batroun_dau_flight,setup_slack_ns,0.376395
+batroun_dau_flight,synth_cells,97412
+batroun_dau_flight,timed_endpoints,45494
+batroun_dau_flight,wire_length_um,5.81796e+06
