@@ -217,3 +217,13 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 108,484
      - 60.9%
+   * - r16
+     - 5888683, clean clone, ``make signoff THREADS=8 RECORD=--record`` (release run)
+     - both revisions to GDS, views and sign-off (r16_base, r16_flight, recorded), SIGNOFF PASS for both; release sign-offs at 2b2cf27 on this build (r16_release_base, r16_release_flight), SIGNOFF PASS for both
+     - +0.184 base, +0.376 flight (sign-off)
+     - 0
+     - +0.015 base at 40 ps, +0.007 flight at 60 ps (sign-off)
+     - 0
+     - 0
+     - 108,484 base, 108,831 flight
+     - 60.9%, 61.1%
