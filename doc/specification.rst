@@ -410,7 +410,7 @@ Power grid
 
 Metal5 stripes that lie over the rails stop pdngen with PDN-0179, since they block the rails' via stacks to TopMetal1, so the stripes sit between the rails. The rails take their current at every TopMetal1 stripe. The floorplan check holds the grid to Metal5 stripes of each supply over the standard cells at most 60 um apart.
 
-The static drop limit is 3% per rail. Sign-off's IR check in run r14_base measured a worst drop of 0.71 mV (0.06% of 1.2 V) on VSS and 0.57 mV (0.05%) on VDD, both beside NP0's west edge.
+The static drop limit is 3% per rail. Sign-off's IR check in run r16_base measured a worst drop of 0.81 mV (0.067% of 1.2 V) on VSS and 0.60 mV (0.050%) on VDD, both at a clock buffer beside NP0's south-west corner (330.96, 1152 um).
 
 Clocking
 --------
@@ -510,7 +510,7 @@ The SRAM output load stage (``flow/route/loads.tcl``) reads the extraction once 
 Flight revision
 ---------------
 
-The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in four passes, each on the extraction of the database before it (the fourth since run r15_cts, whose third pass's reroute left one net at 0.628 ns, a net whose estimate crossed the latency table's macro while its route goes round it; in a trial the fourth pass buffered it and left no net over 0.6 ns, setup +0.376 ns and hold +0.013 ns at 60 ps on its extraction):
+The flight revision is the base's routed database changed by a script (``eco/flight/eco.tcl``), so that make rebuilds the base unchanged. Its constraints are the base's with 60 ps hold uncertainty and a 0.6 ns transition limit, and it has its own sign-off configuration, whose ``[frozen]`` table holds ports, pins, outline, logic and the clock tree to the base's final database. The script runs in four passes, each on the extraction of the database before it (the fourth since run r15_cts, whose third pass's reroute left one net at 0.628 ns, a net whose estimate crossed the latency table's macro while its route goes round it; in a trial the fourth pass buffered it and left no net over 0.6 ns, setup +0.376 ns and hold +0.013 ns at 60 ps on its extraction; run r16's four passes end the same way and its flight sign-off passes):
 
 - from the second pass on, give every net that the pass before left over 0.6 ns on its extraction an ``sg13g2_buf_4`` beside its driver, since its routed wire is longer than the repair's estimate;
 - repair transition to 10% (first pass) or 15% (later passes) under 0.6 ns, then setup to 0.15 ns at slow_1p08V_125C, then hold to 20 ps over 60 ps of uncertainty, by resizing and added buffers only (the transition repair's buffer chains on the timestamp fan-out left -0.174 ns of setup after the second pass of run r14 before the setup repair was added);
@@ -523,7 +523,7 @@ Its own check (``eco/flight/targets.py``) holds the result to fewer than 3% of t
 Review
 ------
 
-The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Bench figures are from the eleven bench runs on the RTL of commit 6da1e56. Placed figures are from run r4_place (commit 433e19b, the same RTL) with placement parasitics, ideal clocks, 5% OCV and 0.225 ns setup uncertainty, setup at slow_1p08V_125C and hold at fast_1p32V_m40C. Routed figures are from run r9_route (run r7's clean build through detailed route, then one repair pass that reroutes only what it changed and the useful-skew stage), and sign-off figures from its full sign-off in both modes at every corner, run r9_full, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV. Gate-level checks are from run r9_route's final netlist. Run r9_full gives SIGNOFF PASS for the base revision. Flight figures are from run r12_flight (the flight ECO's three passes on run r9's final database) and its full flight sign-off, run r12_full, with 60 ps hold uncertainty and a 0.6 ns transition limit, which gives SIGNOFF PASS. Rows below that name run r6 and are not rewritten here hold r6's figures. 
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Its figures come from the release run, r16: ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 5888683, which builds both revisions and signs each off (r16_base and r16_flight, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV), and the release sign-offs ``signoff run --release`` of both configurations (r16_release_base, r16_release_flight). Bench figures are from sign-off's bench check in run r16_base, on the RTL of d355cf8. Rows that name run r4_place hold placed figures from that run (commit 433e19b, with placement parasitics and ideal clocks); the sign-off figures beside them are run r16's.
 
 .. list-table::
    :header-rows: 1
@@ -535,229 +535,229 @@ The table holds every requirement that can be checked, every risk that the requi
      - State
    * - clk_core
      - 133.3 MHz (7.5 ns) setup at the slow corner with OCV.
-     - Sign-off timing, run r14_base
-     - met, +0.143 ns worst setup slack at slow_1p08V_125C with max RC in run r14_base
+     - Sign-off timing, run r16_base
+     - met, +0.184 ns worst setup slack at slow_1p08V_125C with max RC in run r16_base; +0.376 ns in run r16_flight
    * - clk_host
      - 125 MHz (8.0 ns), asynchronous, on the FIFO write side only.
-     - Placed timing, run r4_place, and sign-off timing, run r14_base
-     - met, +2.81 ns worst clk_host setup slack at slow_1p08V_125C with max RC in run r14_base
+     - Sign-off timing, run r16_base
+     - met, +2.755 ns worst clk_host setup slack at slow_1p08V_125C with max RC in run r16_base
    * - Scan shift
      - 25 MHz (40 ns) on both clocks in the shift mode.
-     - Sign-off timing of the shift mode, run r14_base
-     - met, +28.39 ns worst clk_core setup slack at slow_1p08V_125C in the shift mode in run r14_base
+     - Sign-off timing of the shift mode, run r16_base
+     - met, +28.39 ns worst clk_core setup slack at slow_1p08V_125C in the shift mode in run r16_base
    * - Setup uncertainty
      - 225 ps on every clock.
-     - Flow and sign-off constraints, run r4_place
-     - met, 0.225 ns is in run r4_place's setup figures
+     - Flow and sign-off constraints; sign-off check ``sdc``, run r16_base
+     - met, 0.225 ns on both clocks in both modes, and the sdc check passes in run r16_base
    * - Hold, base
      - Hold met with 40 ps uncertainty at the fast corner.
-     - Sign-off timing, run r14_base
-     - met, +0.029 ns worst hold slack at fast_1p32V_m40C with min RC and 40 ps in run r14_base
+     - Sign-off timing, run r16_base
+     - met, +0.015 ns worst hold slack at fast_1p32V_m40C with min RC and 40 ps (``cmd_data[124]`` to its port register) in run r16_base
    * - Hold, flight
      - Hold met with 60 ps uncertainty at the fast corner after the ECO.
-     - Flight ECO sign-off, run r14_flight
-     - met, +0.017 ns worst hold slack with 60 ps at fast_1p32V_m40C with min RC in run r14_flight, from +0.009 ns on the base (flow extraction, run r14)
+     - Flight sign-off, run r16_flight
+     - met, +0.007 ns worst hold slack with 60 ps at fast_1p32V_m40C with min RC in run r16_flight
    * - Transition, base
      - At most 1.0 ns on core nets.
-     - Sign-off electrical check, run r14_base
-     - met, no pin over its slew, capacitance or fanout limit in run r14_base, after the SRAM output load stage buffered 10 read-data nets; the first sign-off of run r14 failed on two HT1 read-data pins at 66.7 and 66.4 fF against 64 fF
+     - Sign-off check ``electrical``, run r16_base
+     - met, no pin over its slew, capacitance or fanout limit in run r16_base; worst slew 0.438 ns at slow_1p08V_125C; the SRAM output load stage found no net to buffer (largest SRAM output net 17.8 fF against 64 fF)
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
-     - Flight ECO sign-off, run r14_flight
-     - met, no pin over 0.6 ns in run r14_flight, from 345 nets over 0.6 ns on the base (flow extraction, run r14); run r11_full had 1 net at 0.6018 ns
+     - Flight sign-off check ``electrical``, run r16_flight
+     - met, no pin over 0.6 ns in run r16_flight, from 297 nets over 0.6 ns on the base before the ECO (flow extraction, run r16)
    * - Hold buffers
      - Under 8% of cell area after the ECO.
-     - Flight ECO target check (``make flight-targets``), run r14_flight
-     - met, hold buffers 1.16% of the standard-cell area in run r14_flight
+     - Flight ECO target check (``make flight-targets``), run r16
+     - met, hold buffers 0.80% of the standard-cell area in run r16's flight revision
    * - Input delay
      - Command port 3.2 ns of clk_host and completion port 3.4 ns of clk_core.
-     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r14_base
-     - met, no setup or hold endpoint fails in either mode at any corner in run r14_base
+     - Sign-off checks ``constrained`` and ``slack``, run r16_base
+     - met, no setup or hold endpoint fails in either mode at any corner in run r16_base
    * - Output delay
      - Dispatch port 3.8 ns of clk_core.
-     - Placed timing with the port budgets, run r4_place, and sign-off timing, run r14_base
-     - met, no setup or hold endpoint fails in either mode at any corner in run r14_base
+     - Sign-off checks ``constrained`` and ``slack``, run r16_base
+     - met, no setup or hold endpoint fails in either mode at any corner in run r16_base
    * - Modes
      - Functional and scan shift modes, with full scan and clock gating.
-     - Sign-off timing in both modes, run r14_base
-     - met, setup +0.143 ns in the functional mode and +28.39 ns in the shift mode at slow_1p08V_125C with max RC, hold met in both modes at every corner in run r14_base
+     - Sign-off timing in both modes, run r16_base
+     - met, setup +0.184 ns in the functional mode and +28.39 ns in the shift mode at slow_1p08V_125C with max RC, hold met in both modes at every corner in run r16_base
    * - Outline
      - Rectangle of 1.6:1 east-west from a 56% starting utilisation.
-     - Floorplan check (``make check-floorplan``), run r4_place
-     - met, core 2,376.96 x 1,489.32 um (1.596:1) from 56.0% at the outline in run r4_place
+     - Floorplan check (``make check-floorplan``), run r4_place; sign-off goal ``die_area_um2``, run r16_base
+     - met, core 2,376.96 x 1,489.32 um (1.596:1) from 56.0% at the outline in run r4_place; die 2,417.28 x 1,534.68 um (3,709,751 um2) at the goal in run r16_base
    * - Pins
      - Command and configuration west, dispatch and completions east, clocks and scan south.
-     - Floorplan check (``make check-floorplan``), run r4_place; SRAM pin measurement (``flow/measure/sram_pins.py``), run r15
-     - met, no signal pin off its planned edge in run r4_place; all 323 port pins on a track of their layer, and all 2,180 SRAM signal pins with their centre on a 0.42 um horizontal track (16 on a 0.48 um Metal2 column, which their 5 nm grid allows no more) in run r15; no DRT-1010 message in run r15_pl's routed stages
+     - Floorplan check, run r4_place; pin measurement (``flow/measure/sram_pins.py``) and detailed-route logs, run r16
+     - met, no signal pin off its planned edge; all 323 port pins on a track of their layer and all 2,180 SRAM signal pins with their centre on a 0.42 um horizontal track (16 on a 0.48 um Metal2 column, which their 5 nm grid allows no more); 0 DRT-1010 messages in detailed route, repair, useful skew and SRAM load stage (run r16)
    * - Layers
      - Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip.
-     - Sign-off routing and grid checks, run r14_base, and the floorplan check, run r14
-     - met, signal wire on Metal2 (1,140,712 um), Metal3 (2,029,901 um), Metal4 (1,123,267 um) and Metal5 (1,574,724 um) and none on TopMetal1 or TopMetal2, with the grid check and the routing check's 'inside' and top-layer items passing in run r14_base; Metal5 stripes of each supply over the standard cells at most 52.9 um apart (run r14; runs r1 to r13 had Metal5 only in the ring and over the SRAMs)
+     - Sign-off checks ``routing`` and ``grid``, run r16_base
+     - met, signal wire on Metal2 (1,158,098 um), Metal3 (2,024,760 um), Metal4 (1,154,930 um) and Metal5 (1,477,231 um), none on TopMetal1 or TopMetal2, 0 nets above Metal5 and 0 supply nets above TopMetal1 in run r16_base
    * - IR drop
      - Static drop at most 3% per rail.
-     - Sign-off IR check, run r14_base
-     - met, 0.06% (0.71 mV, VSS) static drop against the 3% limit in run r14_base
+     - Sign-off check ``ir``, run r16_base
+     - met, 0.067% (0.81 mV) on VSS and 0.050% (0.60 mV) on VDD in run r16_base
    * - Admission rate
      - One admission every 2 cycles, sustained.
-     - Bench run ``workload`` (``admit_interval``)
+     - Bench run ``workload`` (``admit_interval``), sign-off check ``bench``, run r16_base
      - met, 2.000 cycles
    * - Completion rate
      - One completion every 2 cycles, sustained.
-     - Bench run ``workload`` (``cpl_interval``)
+     - Bench run ``workload`` (``cpl_interval``), sign-off check ``bench``, run r16_base
      - met, 2.000 cycles
    * - Correction latency
      - A completion's correction reaches the selection within 6 cycles.
-     - Bench run ``workload`` (``correction_cycles``)
+     - Bench run ``workload`` (``correction_cycles``), sign-off check ``bench``, run r16_base
      - met, 5 cycles against the limit of 6
    * - Busy-until update
      - The 24-bit compare-select and add completes in one cycle.
-     - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r14_base
-     - met, +0.26 ns on the predictor keys at slow_1p08V_125C at placement, and no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
+     - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r16_base
+     - met, +0.26 ns on the predictor keys at slow_1p08V_125C at placement (run r4_place), and no setup endpoint fails at slow_1p08V_125C with max RC in run r16_base
    * - Scan
      - Full scan in eight chains, none mixing clocks, within 10% in length.
-     - Scan report and floorplan check, run r14, and ``make gate-checks`` on run r14's final netlist
-     - met, 7 chains of 1,295 to 1,296 flops on clk_core and 1 of 1,174 on clk_host (9.4% spread) in run r14's final netlist
+     - Scan report and ``make gate-checks`` on run r16's final netlist
+     - met, 7 chains of 1,295 flops on clk_core and 1 of 1,174 on clk_host (9.3% spread) in run r16
    * - Gate-level checks
      - A scan flush passes through every chain, and no control output is unknown after reset.
-     - ``make gate-checks`` on run r14's final netlist
-     - met on run r14's final netlist, with the flush passing on all 8 chains, the four-state reset check passing and both broken variants of each failing
+     - ``make gate-checks`` on the final netlists of both revisions, run r16
+     - met, the flush passes on all 8 chains and the four-state reset check passes on both final netlists, and each broken copy fails as expected (run r16)
    * - ECO limits
      - Under 3% of instances added or resized, no cell moved over 20 um, setup non-negative at the slow corner.
-     - Flight ECO target check (``make flight-targets``) and flight sign-off timing, run r14_flight
-     - met, 334 cells added and 854 resized of 110,808 base instances (1.07%), none removed, farthest move 15.35 um, no macro moved, and setup +0.257 ns at slow_1p08V_125C with max RC in run r14_flight
+     - Flight ECO target check and flight sign-off timing, run r16 and run r16_flight
+     - met, 347 cells added and 808 resized of 108,491 base instances (1.06%), none removed, farthest move 8.16 um, no macro moved, and setup +0.376 ns at slow_1p08V_125C with max RC in run r16_flight
    * - ECO equivalence
      - The ECO netlist is proved equivalent to the unchanged RTL.
-     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r14_flight
-     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r14_flight
+     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r16_flight
+     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r16_flight
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
-     - Run r14
-     - miss, 110,801 cells without fillers after routing in run r14 at N_DIES = 24, the lowest value allowed
+     - Sign-off figures, run r16_base
+     - miss, 108,484 cells without fillers after routing in run r16_base at N_DIES = 24, the lowest value allowed
    * - Size check
      - The sign-off size check compares the synthesised logic cells with its own bar.
-     - Sign-off check ``size``, run r14_base
-     - met, 89,017 logic cells (at most 93,000) and 97,782 synthesised cells in run r14_base
+     - Sign-off check ``size``, run r16_base
+     - met, 88,640 logic cells (at most 93,000) and 97,412 synthesised cells in run r16_base
    * - Bench
      - The self-checking testbench passes on the RTL.
-     - Sign-off check ``bench``
-     - met, 11 of 11 runs pass on the RTL of 6da1e56
+     - Sign-off check ``bench``, run r16_base
+     - met, every bench run passes on the RTL of d355cf8 in run r16_base
    * - Model
      - The reference model passes its unit tests.
-     - ``python3 -m pytest model``
+     - ``python3 -m pytest model`` (CI)
      - met, 36 of 36 tests pass
    * - Next-pointer integrity
      - A single-copy parity error takes the intact copy and counts ``ERR_NP``; both copies bad is fatal for the die alone, counts ``ERR_LINK`` and sets its ``FATAL`` bit until reset.
-     - Upset bench, an extra bench of sign-off that inverts bits of each NP copy in the SRAM model's array (coverage and mutants checks, ``make upset``); ``make upset-broken`` on the RTL with ``copy1_ok`` tied to 1
-     - met, passes on the RTL of 6da1e56 (two upsets in each copy and one in both, at the head word of a three-command list), catches ``copy1_ok`` stuck at 1 in sign-off run signoff_mut, and fails on the broken copy
+     - Upset bench, an extra bench of sign-off that inverts bits of each NP copy in the SRAM model's array (sign-off checks ``coverage`` and ``mutants``, ``make upset``); ``make upset-broken`` on the RTL with ``copy1_ok`` tied to 1
+     - met, passes on the RTL of d355cf8 (two upsets in each copy and one in both, at the head word of a three-command list); catches ``copy1_ok`` stuck at 1 in run r16_base's mutants check, and fails on the broken copy (CI)
    * - Coverage
      - The benches reach 90% of the RTL's lines and of its branches.
-     - Sign-off run signoff_fn, RTL of 6da1e56 and benches of d6f934e
-     - met, 100% of lines and 99.6% of branches; 99.7% and 98.8% by the main bench alone, which is what counts at a release
+     - Sign-off check ``coverage``, run r16_base and the release sign-off r16_release_base
+     - met, 100% of lines and 99.6% of branches with the upset bench in run r16_base; 99.7% of lines and 98.8% of branches by the main bench alone in r16_release_base, which is what counts at a release
    * - Mutants
      - The benches catch the drawn mutants over all modules and in control logic.
-     - Sign-off run signoff_mut, RTL of 6da1e56 and benches of d6f934e
-     - met, 30 of 30 and 20 of 20 in control logic caught; ``u_refill.copy1_ok`` stuck at 1, which no port can reach, is caught by the upset bench alone, so the main bench alone catches 30 of 30 and 19 of 20
+     - Sign-off check ``mutants``, run r16_base and the release sign-off r16_release_base
+     - met, 30 of 30 and 20 of 20 in control logic caught with the upset bench in run r16_base; 30 of 30 and 19 of 20 (95%, against the bar of 70%; the survivor is mutant 108, ``u_refill.copy1_ok`` stuck at 1, which only the upset bench reaches) by the main bench alone in r16_release_base
    * - Gate-level bench
      - The bench passes on the synthesised and final netlists.
-     - Sign-off check ``gatesim``, run r14_base
-     - met, every bench run passes on the synthesised and final netlists in run r14_base
+     - Sign-off check ``gatesim``, run r16_base and run r16_flight
+     - met, every bench run passes on the synthesised and final netlists from three random starts and from all ones in both
    * - Equivalence
      - The final netlist is proved equal to the synthesised netlist and the RTL.
-     - Sign-off checks ``equiv`` and ``rtl``, run r15_base
-     - met, both checks pass on the final netlist in run r15_base, with every compare point of the RTL check proved (run r14_base left 2 of 32,595 on random cycles, cured by d355cf8)
+     - Sign-off checks ``equiv`` and ``rtl``, run r16_base
+     - met, both checks pass on the final netlist in run r16_base, with every compare point of the RTL check proved (run r14_base left 2 of 32,595 on random cycles, cured by d355cf8)
    * - Crossings
      - Every crossing has a listed scheme, and the netlist has no structural fault.
-     - Sign-off checks ``crossings`` and ``structure``, run r14_base
-     - met, both checks pass on the final netlist in run r14_base
+     - Sign-off checks ``crossings`` and ``structure``, run r16_base and run r16_flight
+     - met, both checks pass on both final netlists
    * - Clock tree
      - Clocks are propagated through a built tree.
-     - Sign-off check ``clocks``, run r15_base; clock measurements, run r15_cts
-     - met, every clock pin under 150 ps at typ_1p20V_25C in run r15_base; clk_core skew 0.260 ns over the registers at slow_1p08V_125C and the SRAM clock pins -0.040 to +0.066 ns from the register mean (flow extraction, run r15_cts), against 0.537 ns in run r14
+     - Sign-off check ``clocks``, run r16_base; clock measurement (``flow/measure/clocks.tcl``), run r16
+     - met, every clock pin under 150 ps at typ_1p20V_25C (worst 81.7 ps) in run r16_base; clk_core register skew 0.260 ns at slow_1p08V_125C and 0.135 ns at fast_1p32V_m40C, SRAM clock pins -0.040 to +0.066 ns from the register mean (flow extraction, run r16), against 0.537 ns in run r14
    * - Routing
      - Every net routed with no open, short or antenna violation.
-     - Sign-off checks ``routing`` and ``antenna``, run r14_base
-     - met, no router marker and no antenna violation in run r14_base
+     - Sign-off checks ``routing`` and ``antenna``, run r16_base and run r16_flight
+     - met, 0 of 106,798 signal nets open, no short, no router marker and no antenna violation in run r16_base; the same in run r16_flight
    * - Extracted timing
      - Setup and hold in both modes at both corners with extracted parasitics and 5% OCV.
-     - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r14_base
-     - met, setup +0.143 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r14_base
+     - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r16_base
+     - met, setup +0.184 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r16_base
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
-     - Sign-off checks ``drc`` and ``lvs``, runs r14_base and r14_flight
-     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in runs r6_full to r14; the drc check with the extra rules (``make drc-extra``) finds no marker on run r14's base GDS and on the base and flight GDS of run r13; it was not run on run r14's flight GDS
+     - Sign-off checks ``drc`` and ``lvs``, run r16_base and run r16_flight; ``make drc-extra``, run r16
+     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in both; the drc check with the kit's extra rules passes on the base GDS (87 minutes on 4 threads) and on the flight GDS (85 minutes on 7 threads) of run r16 (``runs/r16/drc_extra_base.txt``, ``runs/r16/drc_extra_flight.txt``); the density rules are not checked by that run
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - Both sign-offs, run r14; ``make signoff`` from a clean checkout, run r13
-     - met, SIGNOFF PASS for both revisions in run r14 (r14_base, r14_flight), built stage by stage with make as the flow changed; run r13 built both by one command from a clean checkout of 5c827b6, before the changes of run r14
+     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r16 (run r16_base, run r16_flight); ``signoff run --release`` on both, r16_release_base and r16_release_flight
+     - met, SIGNOFF PASS for both revisions from one command on a clean checkout of 5888683 (run r16), and under the release bars (r16_release_base, r16_release_flight)
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
-     - Placed timing of the selection, run r4_place, and sign-off timing, run r14_base
-     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
+     - Placed timing of the selection, run r4_place, and sign-off timing, run r16_base
+     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r16_base
    * - Risk, fan-out
      - The timestamp and the class targets fan out to every predictor.
-     - Placed timing of the predictor keys, run r4_place, and sign-off timing, run r14_base
-     - met, +0.26 ns at slow_1p08V_125C at placement, and no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
+     - Placed timing of the predictor keys, run r4_place, and sign-off timing, run r16_base
+     - met, +0.26 ns at slow_1p08V_125C at placement, and no setup endpoint fails at slow_1p08V_125C with max RC in run r16_base
    * - Risk, refill
      - The head-refill path runs from the macros across the block to the array.
-     - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r14_base
-     - met, the refill choice holds the worst setup path, +0.143 ns from u_refill.count to u_refill.start_entry at slow_1p08V_125C with max RC in run r14_base, where the useful-skew stage found no endpoint under its target (-0.022 ns before useful skew in run r8_full)
+     - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r16_base
+     - met, the worst setup path is +0.184 ns from u_admit.adm_hot[1] to u_refill.start_tag[4] at slow_1p08V_125C with max RC in run r16_base, where the useful-skew stage found no endpoint under its target
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
-     - Density measurement (``flow/measure/density.py``) and flight ECO record, runs r15_pl and r15_cts
-     - met, densest 40 x 20 um window 0.947 after routing with 1,800 windows over 0.90 (run r15_cts; 0.993 and 19,094 in run r14), and the flight ECO's three passes on run r15_pl undid no resize (4 in run r14)
+     - Density measurement (``flow/measure/density.py``) and flight ECO record, run r16
+     - met, densest 40 x 20 um window 0.947 after routing with 1,800 windows over 0.90 (run r16; 0.993 and 19,094 in run r14), and the flight ECO's four passes undid no resizes (4 in run r14)
    * - DR-1
      - Ingress and refill race on one die.
-     - Bench run ``race``
-     - met, passes on the RTL of 6da1e56
+     - Bench run ``race``, sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
    * - DR-2
      - Dispatch back-pressure overruns the skid buffer.
-     - Bench run ``backpressure``
-     - met, passes on the RTL of 6da1e56
+     - Bench run ``backpressure``, sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
    * - DR-3
      - The latency table cannot hold program and erase times.
-     - Model tests, bench run ``train``
-     - met, both pass on the RTL of 6da1e56
+     - Model tests, bench run ``train``, sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8; the model tests pass (CI)
    * - DR-4
      - Admission and correction write busy-until in the same cycle.
-     - Bench run ``race`` (offsets -3 to +3)
-     - met, passes on the RTL of 6da1e56
+     - Bench run ``race`` (offsets -3 to +3), sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
    * - DR-5
      - The die just admitted cannot win the next slot.
-     - Bench run ``one_die``, placed timing of the selection, run r7, and sign-off timing, run r14_base
-     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
+     - Bench run ``one_die``, sign-off timing, run r16_base
+     - met, the bench run passes in run r16_base and no setup endpoint fails at slow_1p08V_125C with max RC
    * - DR-6
      - The single-die refill rate was overstated.
-     - Bench run ``one_die`` (``one_die_interval``)
-     - met, 6 cycles on the RTL of 6da1e56
+     - Bench run ``one_die`` (``one_die_interval``), sign-off check ``bench``, run r16_base
+     - met, 6 cycles in run r16_base
    * - DR-7
      - Timestamp wrap at long idles, long holds and large targets.
-     - Bench runs ``wrap`` and ``config``
-     - met, both pass on the RTL of 6da1e56
+     - Bench runs ``wrap`` and ``config``, sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
    * - DR-8
      - Completions during the table sweep and for dies with nothing in flight.
-     - Bench runs ``reset`` and ``config``
-     - met, both pass on the RTL of 6da1e56
+     - Bench runs ``reset`` and ``config``, sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
    * - DR-9
      - The core was sized at 69% utilisation.
-     - Utilisation report and global route, run r14
-     - met, 63.0% utilisation after routing and global-route overflow 0 (Metal2 56.7%, Metal3 57.9%, Metal5 29.1% with the core's Metal5 stripes) in run r14
+     - Utilisation report and global route, run r16
+     - met, 60.9% utilisation after routing and global-route overflow 0 (Metal2 57.7%, Metal3 57.7%, Metal4 26.9%, Metal5 27.3%) in run r16
    * - DR-10
      - Bank B faced a channel with no rows.
-     - Placed timing of bank B's reads, run r7, and sign-off timing and electrical check, run r14_base
-     - met, no setup path fails at slow_1p08V_125C with max RC in run r14_base, and no pin is over its slew or capacitance limit
+     - Sign-off timing and electrical check, run r16_base
+     - met, no setup path fails at slow_1p08V_125C with max RC and no pin is over its slew or capacitance limit in run r16_base; bank B's capture flops lie within 44.5 um of their pins (run r16)
    * - SR-1
      - An admission hid the other dies of its group for one slot.
-     - Bench run ``order``
-     - met, passes on the RTL of 6da1e56
+     - Bench run ``order``, sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
    * - SR-2
      - An overrun was counted twice.
-     - Model test, bench run ``order``
-     - met, both pass on the RTL of 6da1e56
+     - Model test, bench run ``order``, sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8; the model tests pass (CI)
    * - SR-3
      - A registered ``dsp_ready`` cannot tell whether the word on the port moved.
-     - Bench run ``backpressure``, placed port timing, run r4_place, and sign-off timing, run r14_base
-     - met, ``dsp_ready`` to the dispatch queue has +1.80 ns of setup slack at typ_1p20V_25C and no setup endpoint fails at slow_1p08V_125C with max RC in run r14_base
+     - Bench run ``backpressure``, sign-off timing, run r16_base
+     - met, the bench run passes in run r16_base; ``dsp_ready`` to the dispatch queue has +1.81 ns of setup slack at typ_1p20V_25C and no setup endpoint fails at slow_1p08V_125C with max RC
    * - SR-4
      - The correction subtracted the table's current p.
-     - Model test, bench run ``order``
-     - met, both pass on the RTL of 6da1e56
+     - Model test, bench run ``order``, sign-off check ``bench``, run r16_base
+     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8; the model tests pass (CI)
