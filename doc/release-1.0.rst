@@ -6,9 +6,9 @@ Release 1.0 is the first hand-off of BATROUN-DAU, the die occupancy predictor an
 What the release is
 -------------------
 
-- Release commit: the commit that adds this note. Its flow, constraints, committed views and sign-off configurations equal those of commit 5888683 plus the committed flight views and ``runs/signoff.csv`` of run r16 (commits 0dd7d77 and 6f93e29); the later commits change documents, records, the hand-off table generator and make targets that no stage reads.
+- Release commit: 6a78f41, the commit that adds this note. Its flow, constraints, committed views and sign-off configurations equal those of commit 5888683 plus the committed flight views and ``runs/signoff.csv`` of run r16 (commits 0dd7d77 and 6f93e29); the later commits change documents, records, the hand-off table generator and make targets that no stage reads.
 - Run: r16, ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 5888683, 3 hours 21 minutes on 8 threads. It built both revisions from the RTL and gave SIGNOFF PASS for the base (r16_base, 29 checks) and the flight revision (r16_flight, 30 checks).
-- Release sign-offs: ``signoff run --release`` of both configurations on run r16's build, at commit 2b2cf27: SIGNOFF PASS for both (r16_release_base: 30 checks passed; r16_release_flight: 31 checks passed; ``runs/r16/release_base_summary.txt``, ``runs/r16/release_flight_summary.txt``). ``signoff/pending`` is empty.
+- Release sign-offs: ``signoff run --release`` of both configurations on run r16's build, at commit 2b2cf27 and again at the release commit 6a78f41: SIGNOFF PASS for both each time (r16_release_base: 30 checks passed; r16_release_flight: 31 checks passed; ``runs/r16/release_base_summary.txt``, ``runs/r16/release_flight_summary.txt``). ``signoff/pending`` is empty.
 - Deliverables: for each revision, GDS, DEF, final database, gate netlists with and without physical cells, SPEF at max, min and nominal RC, the self-contained SDC of both modes, the abstract LEF and Liberty timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The small views are committed under ``views/``; the hand-off note lists every deliverable with its sha256.
 
 Figures

@@ -8,13 +8,13 @@ The routed base design of release run r16: bank B (HT2, HT3) on the north edge, 
 
 ## State
 
-**Release 1.0** (release commit: the commit that adds the release note; release sign-offs run at 2b2cf27, whose flow, views and sign-off configurations equal the release commit's; release note `doc/release-1.0.rst`, hand-off note `doc/handoff.rst`). Every figure below is from run r16 unless a row names another run.
+**Release 1.0** (release commit 6a78f41; release sign-offs PASS at 2b2cf27 and at 6a78f41; release note `doc/release-1.0.rst`, hand-off note `doc/handoff.rst`). Every figure below is from run r16 unless a row names another run.
 
 **Run r16** is `make signoff THREADS=8 RECORD=--record` from a clean checkout of commit 5888683 (`build/` a link to a fresh folder under /var/cache), which built both revisions from the RTL and signed each off, and renewed `runs/signoff.csv`:
 
 - Base (industrial) revision, r16_base: **SIGNOFF PASS**, 29 checks (`runs/r16/signoff_base_summary.txt`). Setup +0.184 ns at slow_1p08V_125C with max RC, hold +0.015 ns at fast_1p32V_m40C with min RC and 40 ps, every RTL compare point proved, 108,484 cells, 60.9% utilisation, 90.9 mW at the bench workload, static drop 0.067%.
 - Flight revision, r16_flight: **SIGNOFF PASS**, 30 checks (`runs/r16/signoff_flight_summary.txt`). Hold with 60 ps of uncertainty +0.007 ns, setup +0.376 ns, no net over 0.6 ns; the ECO's four passes added 347 cells and resized 808 of 108,491 (1.06%), farthest move 8.16 um, no resize undone.
-- Release sign-offs, `signoff run --release` of both configurations on run r16's build at 2b2cf27: SIGNOFF PASS for both (r16_release_base: 30 checks passed; r16_release_flight: 31 checks passed; ``runs/r16/release_base_summary.txt``, ``runs/r16/release_flight_summary.txt``).
+- Release sign-offs, `signoff run --release` of both configurations on run r16's build, at 2b2cf27 and again at the release commit 6a78f41: SIGNOFF PASS for both each time (at 6a78f41: base 30 checks, flight 31; `runs/r16/release_*_6a78f41_summary.txt`) (r16_release_base: 30 checks passed; r16_release_flight: 31 checks passed; ``runs/r16/release_base_summary.txt``, ``runs/r16/release_flight_summary.txt``).
 - The kit's extra DRC rules (`make drc-extra`) on both GDS: the drc check with the kit's extra rules passes on the base GDS (87 minutes on 4 threads) and on the flight GDS (85 minutes on 7 threads) of run r16 (``runs/r16/drc_extra_base.txt``, ``runs/r16/drc_extra_flight.txt``); the density rules are not checked by that run.
 - The base build equals run r15_cts's stage for stage: the same DEF, database and netlist bytes. Commit 5888683 writes the GDS without timestamps, so the GDS's sha256 repeats too (checked on a second build of the same database); `doc/handoff.rst` lists the sha256 of each GDS and final database.
 
