@@ -64,7 +64,8 @@
       "+test=race",
       "+test=reset",
       "+test=priority",
-      "+test=ages"
+      "+test=ages",
+      "+test=late_refill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -120,6 +120,7 @@ module batroun_dau import dau_pkg::*; #(
   logic [N_DIES-1:0][TAG_W-1:0]          tag_head;
   logic [N_DIES-1:0][TAG_W-1:0]          tag_next;
   logic [N_DIES-1:0]                     entry_free;
+  logic [N_DIES-1:0]                     both_free;
   logic [N_DIES-1:0]                     inflight;
   logic                                  cand_valid;
   logic [DIE_W-1:0]                      cand_die;
@@ -303,6 +304,7 @@ module batroun_dau import dau_pkg::*; #(
     .append_tag   (append_tag),
     .append_class (append_class),
     .entry_free   (entry_free),
+    .both_free    (both_free),
     .link_write   (link_write),
     .link_tag     (link_tag),
     .link_word    (link_word),
@@ -377,6 +379,7 @@ module batroun_dau import dau_pkg::*; #(
     .tag_head   (tag_head),
     .tag_next   (tag_next),
     .entry_free (entry_free),
+    .both_free  (both_free),
     .inflight   (inflight)
   );
 

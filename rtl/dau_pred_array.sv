@@ -36,6 +36,7 @@ module dau_pred_array
   output logic [N_DIES-1:0][TAG_W-1:0] tag_head,
   output logic [N_DIES-1:0][TAG_W-1:0] tag_next,
   output logic [N_DIES-1:0] entry_free,
+  output logic [N_DIES-1:0] both_free,
   output logic [N_DIES-1:0] inflight
 );
 
@@ -64,6 +65,7 @@ module dau_pred_array
       .tag_head      (tag_head[d]),
       .tag_next      (tag_next[d]),
       .entry_free    (entry_free[d]),
+      .both_free     (both_free[d]),
       .inflight      (inflight[d])
     );
   end

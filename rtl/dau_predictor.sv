@@ -24,6 +24,7 @@ module dau_predictor
   output logic [TAG_W-1:0] tag_head,
   output logic [TAG_W-1:0] tag_next,
   output logic entry_free,
+  output logic both_free,
   output logic inflight
 );
 
@@ -328,6 +329,7 @@ module dau_predictor
   assign tag_head = head_tag;
   assign tag_next = next_tag;
   assign entry_free = !head_valid || !next_valid || admit;
+  assign both_free = !next_valid && (!head_valid || admit);
   assign inflight = count != '0;
 
   // INTERFACE RULES

@@ -12,6 +12,7 @@ module dau_refill import dau_pkg::*; #(
   input  logic [CLASS_W-1:0]      append_class,
   // predictor state
   input  logic [N_DIES-1:0]       entry_free,
+  input  logic [N_DIES-1:0]       both_free,
   // next-pointer store
   output logic                    link_write,
   output logic [TAG_W-1:0]        link_tag,
@@ -55,21 +56,30 @@ module dau_refill import dau_pkg::*; #(
   logic [N_DIES-1:0][LIST_COUNT_W-1:0] count;
   logic [N_DIES-1:0]                   in_flight;
 
-  // Lowest set bit through a prefix OR of logarithmic depth; x & -x would be a ripple carry.
-  function automatic logic [N_DIES-1:0] first_set(input logic [N_DIES-1:0] bits);
-    logic [N_DIES-1:0] below;
-    below = bits << 1;
-    for (int span = 1; span < N_DIES; span = span * 2) begin
-      below = below | (below << span);
-    end
-    return bits & ~below;
+  // REFILL ORDER
+  // One refill starts per slot, for the die whose list head became head first among the dies that
+  // want one. A head is renewed when an append lands on an empty list, and when a refill starts on a
+  // list that keeps a command after the pop (its successor is head from then on, though its tag is
+  // written three cycles later). A die that waited for a free entry so keeps its place when the entry
+  // frees, and a die served once goes behind every older head. A die whose refill is in flight and that will
+  // still have a free entry after its load (both entries free now) also holds its place: while its
+  // head is the oldest, no younger head starts, so a command queued behind its die's refill is not
+  // overtaken by commands that came after it. A wanting die therefore waits for at most
+  // N_DIES - 1 refills of other dies, and never for a head renewed after its own.
+  // older holds one bit for each pair i < j: the head of die i is older than the head of die j.
+  localparam int PAIRS = N_DIES * (N_DIES - 1) / 2;
+
+  function automatic int pair(input int i, input int j);
+    return i * N_DIES - i * (i + 1) / 2 + (j - i - 1);
   endfunction
 
-  // ROUND ROBIN
   logic [N_DIES-1:0] want;
-  logic [N_DIES-1:0] above;
+  logic [N_DIES-1:0] turn;
+  logic [N_DIES-1:0] renew;
+  logic [N_DIES-1:0] fresh;
+  logic [PAIRS-1:0] older;
+  logic [N_DIES-1:0][N_DIES-1:0] ahead;
   logic [N_DIES-1:0] grant;
-  logic [DIE_W-1:0]  next_die;
   logic [DIE_W-1:0]  winner;
   logic [TAG_W-1:0]  winner_tag;
   logic [CLASS_W-1:0] winner_class;
@@ -78,11 +88,53 @@ module dau_refill import dau_pkg::*; #(
   always_comb begin
     for (int die = 0; die < N_DIES; die++) begin
       want[die] = entry_free[die] && !in_flight[die] && !fatal[die] && count[die] != '0;
-      above[die] = want[die] && DIE_W'(die) >= next_die;
+      turn[die] = want[die] || (both_free[die] && in_flight[die] && !fatal[die] && count[die] != '0);
     end
   end
 
-  assign grant = (above != '0) ? first_set(above) : first_set(want);
+  // ahead[i][j]: die i goes before die j when both want.
+  always_comb begin
+    for (int i = 0; i < N_DIES; i++) begin
+      for (int j = 0; j < N_DIES; j++) begin
+        if (i == j) begin
+          ahead[i][j] = 1'b1;
+        end else if (i < j) begin
+          ahead[i][j] = older[pair(i, j)];
+        end else begin
+          ahead[i][j] = !older[pair(j, i)];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N_DIES; i++) begin
+      grant[i] = want[i];
+      for (int j = 0; j < N_DIES; j++) begin
+        if (j != i && turn[j] && !ahead[i][j]) begin
+          grant[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // A renewed head is the youngest. A start and an append to another die can land at one edge:
+  // the successor of the start was appended earlier, so it is the older of the two.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      for (int i = 0; i < N_DIES; i++) begin
+        for (int j = i + 1; j < N_DIES; j++) begin
+          if (renew[i] && renew[j]) begin
+            older[pair(i, j)] <= fresh[j];
+          end else if (renew[i] || renew[j]) begin
+            older[pair(i, j)] <= renew[j];
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     winner = '0;
@@ -114,7 +166,7 @@ module dau_refill import dau_pkg::*; #(
     if (!rst_n) begin
       choice_valid <= 1'b0;
     end else begin
-      choice_valid <= want != '0;
+      choice_valid <= grant != '0;
     end
   end
 
@@ -130,14 +182,6 @@ module dau_refill import dau_pkg::*; #(
   assign start = !slot && choice_valid;
   assign start_tag = choice_tag;
   assign start_entry = {choice_die, choice_class};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      next_die <= '0;
-    end else if (start) begin
-      next_die <= choice_die + DIE_W'(1);
-    end
-  end
 
   // LINK WRITE
   // An append sees the count before a refill start at the same edge, so a one-command list links here.
@@ -261,6 +305,15 @@ module dau_refill import dau_pkg::*; #(
       load_p <= lt_predict(table_word, hold_class[1]);
     end
     load_age <= age;
+  end
+
+  // HEAD RENEWALS (the refill order's events)
+  always_comb begin
+    for (int die = 0; die < N_DIES; die++) begin
+      fresh[die] = append_valid && append_die == DIE_W'(die) && count[die] == '0;
+      renew[die] = fresh[die] || (start && choice[die]
+                                  && (!choice_single || (append_valid && append_die == choice_die)));
+    end
   end
 
   // LIST UPDATES

@@ -28,6 +28,7 @@ module batroun_dau_tb;
       "reset":        run_reset();
       "priority":     run_priority();
       "ages":         run_ages();
+      "late_refill":  run_late_refill();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -87,6 +87,7 @@
   `include "dau_tb_reference.svh"
   `include "dau_tb_priority.svh"
   `include "dau_tb_ages.svh"
+  `include "dau_tb_refill.svh"
 
   // CLOCKS
   initial begin

@@ -1,0 +1,100 @@
+// Run refill: a late command queued behind its die's admitted command reaches the selection ahead of
+// commands accepted after it, however many other dies those commands go to.
+
+  // Push a configuration read without waiting for the port: the run queues words behind it.
+  task automatic queue_config_read(logic [8:0] address, logic [31:0] data);
+    logic [127:0] word;
+    longint number;
+    word = junk_bits();
+    word[127:126] = 2'b10;
+    word[120:112] = address;
+    push_word(word, 0, READ_EXACT, data, '0, number);
+  endtask
+
+  // ONE CASE
+  // Requirements, Function: "any command already past its target goes ahead of all others". With
+  // TARGET0 = 0 every class 0 command is late from the cycle after its acceptance and every class 1
+  // command meets its target. Three class 0 commands fill the closed dispatch queue, four more wait
+  // on dies 1 to 4, and a configuration read without a readback credit holds the ingress while H1
+  // and H2 (class 0, die 0) and a stream of class 1 commands on rising dies queue behind it. When
+  // the port opens, H1 follows dies 1 to 4, and H2 follows H1 within the single-die interval of
+  // 6 cycles (specification, Busy-until update; design review DR-6), ahead of every class 1 command.
+  task automatic late_refill_case(int repetition, int stream);
+    int tag;
+    int late_ids [4];
+    int h_tags [2];
+    int c_tags [64];
+    int h_ids [2];
+    int first_class1;
+    longint gap;
+    dsp_policy = DSP_LEVEL;
+    dsp_level = 1'b0;
+    wait_cycles(2 + repetition);
+    send_generated(0, n_dies - 1, 1'b1);
+    send_generated(0, n_dies - 1, 1'b1);
+    send_generated(0, n_dies - 2, 1'b1);
+    for (int index = 0; index < 4; index++) begin
+      send_generated_tag(0, index + 1, 1'b1, tag);
+      late_ids[index] = tag_last_id[tag];
+    end
+    wait_cycles(60);
+    queue_config_read(9'h000, 32'd0);
+    queue_config_read(9'h001, 32'(TARGET_MAX));
+    for (int index = 0; index < 2; index++) begin
+      send_generated_tag(0, 0, 1'b0, h_tags[index]);
+    end
+    for (int index = 0; index < stream; index++) begin
+      send_generated_tag(1, 5 + index % (n_dies - 7), 1'b0, c_tags[index]);
+    end
+    wait_cycles(100);
+    dsp_level = 1'b1;
+    while (host_sent < host_pushed) begin
+      @(core_tick);
+    end
+    for (int index = 0; index < 2; index++) begin
+      h_ids[index] = tag_last_id[h_tags[index]];
+      wait_dispatched(h_ids[index]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      wait_dispatched(late_ids[index]);
+      if (rec_admit[late_ids[index]] >= rec_admit[h_ids[0]]) begin
+        fail($sformatf("late refill %0d: die %0d's late command admitted at edge %0d, after H1 at %0d, which was accepted later",
+                       repetition, index + 1, rec_admit[late_ids[index]], rec_admit[h_ids[0]]));
+      end
+    end
+    first_class1 = 0;
+    for (int index = 0; index < stream; index++) begin
+      int id;
+      id = tag_last_id[c_tags[index]];
+      wait_dispatched(id);
+      if (rec_admit[id] < rec_admit[h_ids[1]]) begin
+        first_class1++;
+      end
+    end
+    gap = rec_admit[h_ids[1]] - rec_admit[h_ids[0]];
+    $display("BENCH late refill %0d: H2 admitted %0d cycles after H1, %0d class 1 commands between", repetition, gap,
+             first_class1);
+    if (gap > 6) begin
+      fail($sformatf("late refill %0d: H2 admitted %0d cycles after H1; a late command of a die takes its next slot within 6 cycles (DR-6)",
+                     repetition, gap));
+    end
+    if (first_class1 != 0) begin
+      fail($sformatf("late refill %0d: %0d class 1 commands that meet their target admitted before the late H2, which was accepted before them",
+                     repetition, first_class1));
+    end
+    drain();
+  endtask
+
+  task automatic run_late_refill();
+    watchdog_cycles = 400000;
+    chan_auto = 1'b1;
+    chan_service_min = 1;
+    chan_service_max = 1;
+    chan_no_train_percent = 100;
+    config_write(9'h000, 32'd0);
+    config_write(9'h001, 32'(TARGET_MAX));
+    for (int repetition = 0; repetition < 6; repetition++) begin
+      late_refill_case(repetition, 40);
+    end
+    late_refill_case(6, 120);
+  endtask
