@@ -596,6 +596,30 @@ upset-broken:
 	grep -qF "FATAL_LO reads 00000000, expected 00002000" $(UPSET_DIR)/broken/run.log
 	! grep -qx "BENCH PASS" $(UPSET_DIR)/broken/run.log
 
+# REFILL ORDER, BROKEN COPY
+# The main bench's held-command check and the late_refill run fail on a copy
+# of the RTL whose refill choice ignores the order of list heads and always
+# serves the highest wanting die (a late command on die 0 then waits for a
+# whole stream of commands that meet their target on other dies).
+REFILL_DIR    := build/refill
+REFILL_BROKEN := $(REFILL_DIR)/broken/rtl
+REFILL_FLAGS  := $(subst --top-module batroun_dau_upset_tb -Itb -Itests/upset,--top-module batroun_dau_tb -Itb,$(UPSET_FLAGS))
+
+.PHONY: refill-broken
+refill-broken:
+	@rm -rf $(REFILL_DIR)/broken && mkdir -p $(REFILL_BROKEN)
+	cp $(RTL_FILES) $(REFILL_BROKEN)/
+	sed -i "s/if (j != i && turn\[j\] && !ahead\[i\]\[j\]) begin/if (j > i \&\& turn[j]) begin/" $(REFILL_BROKEN)/dau_refill.sv
+	grep -qF "if (j > i && turn[j]) begin" $(REFILL_BROKEN)/dau_refill.sv
+	verilator $(REFILL_FLAGS) --Mdir $(REFILL_DIR)/broken/obj $(patsubst rtl/%,$(REFILL_BROKEN)/%,$(RTL_FILES)) \
+	  $(UPSET_MODELS) tb/batroun_dau_tb.sv > $(REFILL_DIR)/broken/build.log
+	$(REFILL_DIR)/broken/obj/bench +verilator+seed+1 +test=late_refill +period_ns=7.5 +keep_going \
+	  > $(REFILL_DIR)/broken/run.log 2>&1 || true
+	grep -q "late command held: die 0" $(REFILL_DIR)/broken/run.log
+	grep -q "late refill 0: H2 admitted" $(REFILL_DIR)/broken/run.log
+	grep "BENCH FAIL [0-9]* checks failed" $(REFILL_DIR)/broken/run.log
+	! grep -qx "BENCH PASS" $(REFILL_DIR)/broken/run.log
+
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the measurements of the final
 # database, the gate-level checks on its netlist, and the sign-off command

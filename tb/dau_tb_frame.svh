@@ -80,6 +80,7 @@
   `include "dau_tb_checks.svh"
   `include "dau_tb_host.svh"
   `include "dau_tb_channel.svh"
+  `include "dau_tb_held.svh"
   `include "dau_tb_monitor.svh"
   `include "dau_tb_steps.svh"
   `include "dau_tb_script.svh"

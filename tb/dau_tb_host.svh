@@ -89,6 +89,7 @@
           rec_group[id] = -1;
           rec_forgotten[id] = 1'b0;
           rec_admit[id] = -1;
+          held_accept(id);
           rec_target[id] = int'(mirror_target[word[125:124]]);
           rec_epoch[id] = epoch_count;
           if (pend_count[die] >= PEND_DEPTH) begin

@@ -131,6 +131,7 @@
       bench_error("in-flight ring overflow");
       return;
     end
+    held_descriptor(id, die, appear);
     flight_id[die][(flight_head[die] + flight_count[die]) % FLIGHT_DEPTH] = id;
     flight_count[die]++;
     in_flight++;
@@ -202,6 +203,7 @@
                        dsp_valid, cpl_ready, scan_out, dsp_data));
       end
       monitor_dispatch();
+      held_edge();
       moved = cpl_valid && (cpl_ready === 1'b1);
       // Interface, completion word: cpl_ready is low in the cycle after every
       // accepted completion.

@@ -215,6 +215,7 @@
       rec_admit[index] = -1;
     end
     next_record = 0;
+    held_reset();
     for (int die = 0; die < MAX_DIES; die++) begin
       pend_head[die] = 0;
       pend_count[die] = 0;
