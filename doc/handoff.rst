@@ -96,7 +96,7 @@ Crossings between the clocks:
 - The FIFO rows, written in clk_host, are read into clk_core only once the synchronised write pointer shows them written (a qualified crossing).
 - Every crossing path is bounded to 7.5 ns with clock latency ignored, and carries no hold check.
 
-Reset: ``rst_n`` is asserted asynchronously and released through one two-flop synchroniser per clock (``u_rst_core``, ``u_rst_host``). It must stay low for at least 16 ns. Each domain leaves reset two of its own clock edges after ``rst_n`` rises; the block then writes its latency table for 260 clk_core cycles with ``cmd_ready`` and ``cpl_ready`` low. The reset path from the pin is bounded to 7.5 ns with no hold check.
+Reset: ``rst_n`` is asserted asynchronously and released through one two-flop synchroniser per clock (``u_rst_core``, ``u_rst_host``). It must stay low for at least 16 ns. Each domain leaves reset two of its own clock edges after ``rst_n`` rises; the block then writes its latency table with ``cmd_ready`` and ``cpl_ready`` low. ``cpl_ready`` first rises at the 260th clk_core rising edge after ``rst_n`` rises in functional mode, and ``cmd_ready`` after the end of the table sweep has crossed into clk_host. The reset path from the pin is bounded to 7.5 ns with no hold check.
 
 Power
 -----

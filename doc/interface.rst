@@ -136,7 +136,7 @@ Other bits of configuration words are ignored. Kind 11 is not defined: the word 
 
 A command is rejected (dropped, never dispatched, and counted) when its die is N_DIES or above (``ERR_DIE``), or when its tag is still held (``ERR_TAG``). A tag is held from the acceptance of its command until the command is admitted for dispatch. If both apply, only ``ERR_DIE`` counts.
 
-Words are taken from ``cmd_data`` in order. A configuration read returns its readback word on the dispatch port after every configuration write that came before it has taken effect, so a read after a write sees the written value.
+Words are taken from ``cmd_data`` in order. A configuration read returns its readback word on the dispatch port after every word that came before it has taken effect (writes applied, rejected words counted), so a read after a write sees the written value.
 
 Dispatch word
 -------------
@@ -188,7 +188,7 @@ Completion word
      - flags
      - bit 0: do not train; bits 7:1 reserved, ignored
 
-Completions of one die arrive in the order in which that die's commands were dispatched. The block takes at most one completion every two clk_core cycles: ``cpl_ready`` is low in the cycle after every accepted completion. A completion for a die at or above N_DIES, or for a die with no command in flight, is dropped and counted in ``ERR_CPL``.
+Completions of one die arrive in the order in which that die's commands were dispatched. The block takes at most one completion every two clk_core cycles: ``cpl_ready`` is high in alternate clk_core cycles only, so a completion may wait one cycle. A completion for a die at or above N_DIES, or for a die with no command in flight (admitted and not completed), is dropped and counted in ``ERR_CPL``.
 
 Registers
 ---------
@@ -217,7 +217,7 @@ Addresses are 9 bits. Registers 0x000 to 0x0FF are the control and status regist
      - ``NOW``
      - RW
      - 0
-     - the 24-bit timestamp; a write loads it (intended for test, with no command held)
+     - the 24-bit timestamp in clk_core cycles, 0 to 2^24 - 1; a larger value is rejected; a write loads it (intended for test, with no command held)
    * - 0x008
      - ``ERR_DIE``
      - RO
@@ -289,7 +289,7 @@ Error counters are 16 bits wide and stop at 65535. Only a reset clears them.
 Reset
 -----
 
-``rst_n`` is the only reset. Its assertion clears both clock domains at once, without a clock. It must stay low for at least 16 ns, and both clocks may run or stop meanwhile. After ``rst_n`` rises, each domain leaves reset two of its own clock edges later. The block then writes the latency table with its defaults, which takes 260 clk_core cycles; ``cmd_ready`` and ``cpl_ready`` stay low until that ends. ``dsp_valid`` is low from the assertion of reset until the first admission.
+``rst_n`` is the only reset. Its assertion clears both clock domains at once, without a clock. It must stay low for at least 16 ns, and both clocks may run or stop meanwhile. After ``rst_n`` rises, each domain leaves reset two of its own clock edges later. The block then writes the latency table with its defaults (the table sweep): ``cpl_ready`` first rises at the 260th clk_core rising edge after ``rst_n`` rises in functional mode, and ``cmd_ready`` after the end of the sweep has crossed into clk_host. ``dsp_valid`` is low from the assertion of reset until the first admission or readback.
 
 Registers return to the reset values above; the timestamp restarts at 0; every held command and every command in flight is forgotten.
 
@@ -299,7 +299,7 @@ Ordering rules
 These are the outcomes where requests meet on one resource.
 
 - Two commands for one die are never reordered by the block relative to each other: a die's commands are dispatched in arrival order.
-- Commands for different dies are dispatched by priority: first every command already past its target (now > stamp + target), most late first; then the least slack among commands that will meet their target; then the least slack of the rest. Equal priority goes to the lower die number. The priority is computed on predictions (see the specification), so a test of order must separate the commands' priorities by more than a few cycles.
+- Commands for different dies are dispatched by priority: first every command already past its target (now > stamp + target), most late first; then the least slack among commands that will meet their target; then the least slack of the rest. Equal priority goes to the lower die number. The priority is computed on predictions (see the specification), from the state 3 clk_core cycles before the admission edge, so a test of order must separate the commands' priorities by more than 3 cycles: commands whose slack or lateness lie within 3 cycles of each other, or that change category within those 3 cycles, may be admitted in either order.
 - A configuration write to a target applies to commands accepted after it; a command's deadline is fixed at its acceptance.
 - A completion's correction reaches the selection within 6 cycles: a command that the correction makes eligible is admitted at most 6 cycles after the completion's handshake edge, and its descriptor appears on ``dsp_data`` 4 cycles after admission when the dispatch queue is empty.
-- The in-flight limit is 2 per die: a die with 2 commands dispatched and not completed is not admitted until a completion arrives.
+- The in-flight limit is 2 per die: a die with 2 commands admitted and not completed is not admitted until a completion arrives.

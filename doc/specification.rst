@@ -19,7 +19,7 @@ Parameters
      - dies served; set from the trial synthesis
    * - ``INFLIGHT_MAX``
      - 2
-     - commands dispatched and not completed, per die
+     - commands admitted and not completed, per die
    * - ``DSP_DEPTH``
      - 4
      - dispatch queue words, output register included
@@ -124,7 +124,7 @@ The table has one entry per die and class, index ``{die[5:0], class[1:0]}``, ent
      - 781
      - 499968
 
-A training write also writes the new p into every held entry of that die and class, and is forwarded to a refill of that entry in flight, so a refill never loads a p older than the last training write.
+A training write also writes the new p into every held entry of that die and class, and is forwarded to a refill of that entry in flight, so a refill never loads a p older than the last training write. A training reaches the held entries 8 clk_core cycles after the completion's handshake edge; a command admitted before then keeps the p from before it.
 
 Slots and phases
 ----------------
