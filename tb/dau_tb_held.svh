@@ -2,16 +2,18 @@
 // die, accepted before it, has been ready for the selection longer than the refill bound.
 
   // Requirements, Function: "any command already past its target goes ahead of all others". The
-  // selection sees a die's next command only once the refill has loaded it; the specification
-  // (Per-die lists) bounds that: a die that wants a refill starts one within N_DIES + 1 slots, and
-  // a loaded command reaches the admission register within HELD_PIPELINE cycles of the start.
+  // selection sees a die's next command only once the refill has loaded it; the interface note
+  // (Ordering rules) bounds that at 2 x N_DIES + 20 cycles from the command being ready: the
+  // specification (Per-die lists) starts the refill within N_DIES + 3 slots of the die wanting
+  // one, the die wants within 2 cycles of the stamp or the admission ahead, the loaded command
+  // takes part 8 cycles after the start, and the slot edge follows within 2 cycles.
   // A late command L is ready from the latest of: the cycle the block took it (its stamp), the
   // admission of the command ahead of it on its die, the last completion of its die plus the
   // correction's 6 cycles, and the cycle it became late. If a command M accepted after L, of
   // another die and not late, is admitted more than the bound after L became ready, the check fails.
   // Only admissions whose edge is exact count (dsp_ready high since before the admission), and
   // only commands of one time generation and epoch, L with a target far below the epoch.
-  localparam int HELD_PIPELINE = 14;             // start to admission: load, keys, stage 1, slot
+  localparam int HELD_PIPELINE = 18;             // 4 of the N_DIES + 3 slots, want, load, keys, slot
   localparam int HELD_RING = 4096;
   localparam int HELD_TARGET_MAX = 1 << 20;
 

@@ -85,6 +85,69 @@
     drain();
   endtask
 
+  // BURST BEHIND A HELD DIE
+  // Requirements, Function: one admission every 2 cycles, sustained. Die 0 is held at its in-flight
+  // limit with three erases queued, so its refills of the second entry and of its list run while
+  // eight commands for idle dies 1 to 8 arrive, one per slot. A die whose refill is in flight holds
+  // its place in the refill order only when it will want again after the load; the eight commands
+  // must still be admitted one every 2 cycles.
+  task automatic burst_behind_held_die();
+    int tag;
+    int ids [8];
+    int x_tags [3];
+    int f_tags [8];
+    longint edges [8];
+    dsp_policy = DSP_LEVEL;
+    dsp_level = 1'b1;
+    chan_hold[0] = 1'b1;
+    for (int index = 0; index < 2; index++) begin
+      send_generated_tag(1, 0, 1'b1, tag);
+      wait_dispatched(tag_last_id[tag]);
+    end
+    wait_cycles(20);
+    for (int index = 0; index < 3; index++) begin
+      send_generated_tag(3, 0, 1'b0, x_tags[index]);
+    end
+    for (int index = 0; index < 8; index++) begin
+      send_generated_tag(1, index + 1, 1'b0, f_tags[index]);
+    end
+    while (host_sent < host_pushed) begin
+      @(core_tick);
+    end
+    for (int index = 0; index < 8; index++) begin
+      ids[index] = tag_last_id[f_tags[index]];
+      wait_dispatched(ids[index]);
+      edges[index] = rec_admit[ids[index]];
+    end
+    edges.sort();
+    for (int index = 0; index + 1 < 8; index++) begin
+      if (edges[index + 1] - edges[index] != 2) begin
+        fail($sformatf("burst behind die 0: admissions at edges %0d and %0d, %0d cycles apart; commands for idle dies arriving one per slot are admitted one every 2 cycles",
+                       edges[index], edges[index + 1], edges[index + 1] - edges[index]));
+      end
+    end
+    chan_hold[0] = 1'b0;
+    drain();
+  endtask
+
+  // RANDOM TRAFFIC WITH LATE COMMANDS
+  // The held-command check (dau_tb_held.svh) under the generator's mixed traffic: class 0 commands
+  // late from acceptance, class 1 commands that meet their target, dispatch open, short service.
+  task automatic random_late_traffic(int cycles);
+    longint pairs_before;
+    pairs_before = held_pairs;
+    dsp_policy = DSP_LEVEL;
+    dsp_level = 1'b1;
+    chan_service_min = 4;
+    chan_service_max = 20;
+    start_generator(-1);
+    wait_cycles(cycles);
+    stop_generator();
+    drain();
+    $display("BENCH random late traffic: %0d pairs of a late command and a later one that meets its target judged",
+             held_pairs - pairs_before);
+  endtask
+
   task automatic run_late_refill();
     watchdog_cycles = 400000;
     chan_auto = 1'b1;
@@ -97,4 +160,9 @@
       late_refill_case(repetition, 40);
     end
     late_refill_case(6, 120);
+    for (int repetition = 0; repetition < 4; repetition++) begin
+      wait_cycles(1 + repetition);
+      burst_behind_held_die();
+    end
+    random_late_traffic(6000);
   endtask
