@@ -86,12 +86,13 @@
   endtask
 
   // BURST BEHIND A HELD DIE
-  // Requirements, Function: one admission every 2 cycles, sustained. Die 0 is held at its in-flight
-  // limit with three erases queued, so its refills of the second entry and of its list run while
-  // eight commands for idle dies 1 to 8 arrive, one per slot. A die whose refill is in flight holds
-  // its place in the refill order only when it will want again after the load; the eight commands
-  // must still be admitted one every 2 cycles.
-  task automatic burst_behind_held_die();
+  // Requirements, Function: one admission every 2 cycles, sustained. Die `held` is held at its
+  // in-flight limit with three erases queued, so its refills of the second entry and of its list run
+  // while eight commands for the next eight dies, idle, arrive one per slot. A die whose refill is in
+  // flight holds its place in the refill order only when it will want again after the load; the
+  // eight commands must still be admitted one every 2 cycles. The run takes every die in turn as
+  // the held one, so each die's predictor and refill logic is exercised in both parts.
+  task automatic burst_behind_held_die(int held);
     int tag;
     int ids [8];
     int x_tags [3];
@@ -99,17 +100,17 @@
     longint edges [8];
     dsp_policy = DSP_LEVEL;
     dsp_level = 1'b1;
-    chan_hold[0] = 1'b1;
+    chan_hold[held] = 1'b1;
     for (int index = 0; index < 2; index++) begin
-      send_generated_tag(1, 0, 1'b1, tag);
+      send_generated_tag(1, held, 1'b1, tag);
       wait_dispatched(tag_last_id[tag]);
     end
     wait_cycles(20);
     for (int index = 0; index < 3; index++) begin
-      send_generated_tag(3, 0, 1'b0, x_tags[index]);
+      send_generated_tag(3, held, 1'b0, x_tags[index]);
     end
     for (int index = 0; index < 8; index++) begin
-      send_generated_tag(1, index + 1, 1'b0, f_tags[index]);
+      send_generated_tag(1, (held + index + 1) % n_dies, 1'b0, f_tags[index]);
     end
     while (host_sent < host_pushed) begin
       @(core_tick);
@@ -122,11 +123,11 @@
     edges.sort();
     for (int index = 0; index + 1 < 8; index++) begin
       if (edges[index + 1] - edges[index] != 2) begin
-        fail($sformatf("burst behind die 0: admissions at edges %0d and %0d, %0d cycles apart; commands for idle dies arriving one per slot are admitted one every 2 cycles",
-                       edges[index], edges[index + 1], edges[index + 1] - edges[index]));
+        fail($sformatf("burst behind die %0d: admissions at edges %0d and %0d, %0d cycles apart; commands for idle dies arriving one per slot are admitted one every 2 cycles",
+                       held, edges[index], edges[index + 1], edges[index + 1] - edges[index]));
       end
     end
-    chan_hold[0] = 1'b0;
+    chan_hold[held] = 1'b0;
     drain();
   endtask
 
@@ -160,9 +161,10 @@
       late_refill_case(repetition, 40);
     end
     late_refill_case(6, 120);
-    for (int repetition = 0; repetition < 4; repetition++) begin
-      wait_cycles(1 + repetition);
-      burst_behind_held_die();
+    for (int held = 0; held < n_dies; held++) begin
+      wait_cycles(1 + held % 4);
+      burst_behind_held_die(held);
     end
     random_late_traffic(6000);
+    held_report();
   endtask

@@ -325,7 +325,6 @@
     $display("BENCH %0d descriptors, %0d readbacks, %0d completions (%0d dropped), %0d cycles",
              descriptors, readbacks, mirror_completed, mirror_cpl_dropped, cc);
     $display("FIGURE cycles %0d", cc);
-    held_report();
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
