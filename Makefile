@@ -598,7 +598,7 @@ upset-broken:
 
 # REFILL ORDER, BROKEN COPY
 # The main bench's held-command check and the late_refill run fail on a copy
-# of the RTL whose refill choice ignores the order of list heads and always
+# of the RTL whose refill choice ignores the batches of list heads and always
 # serves the highest wanting die (a late command on die 0 then waits for a
 # whole stream of commands that meet their target on other dies).
 REFILL_DIR    := build/refill
@@ -609,8 +609,8 @@ REFILL_FLAGS  := $(subst --top-module batroun_dau_upset_tb -Itb -Itests/upset,--
 refill-broken:
 	@rm -rf $(REFILL_DIR)/broken && mkdir -p $(REFILL_BROKEN)
 	cp $(RTL_FILES) $(REFILL_BROKEN)/
-	sed -i "s/if (j != i && turn\[j\] && !ahead\[i\]\[j\]) begin/if (j > i \&\& turn[j]) begin/" $(REFILL_BROKEN)/dau_refill.sv
-	grep -qF "if (j > i && turn[j]) begin" $(REFILL_BROKEN)/dau_refill.sv
+	sed -i "s/assign grant = first \& want;/assign grant = {<<{first_set({<<{want}})}};/" $(REFILL_BROKEN)/dau_refill.sv
+	grep -qF "assign grant = {<<{first_set({<<{want}})}};" $(REFILL_BROKEN)/dau_refill.sv
 	verilator $(REFILL_FLAGS) --Mdir $(REFILL_DIR)/broken/obj $(patsubst rtl/%,$(REFILL_BROKEN)/%,$(RTL_FILES)) \
 	  $(UPSET_MODELS) tb/batroun_dau_tb.sv > $(REFILL_DIR)/broken/build.log
 	$(REFILL_DIR)/broken/obj/bench +verilator+seed+1 +test=late_refill +period_ns=7.5 +keep_going \

@@ -57,81 +57,110 @@ module dau_refill import dau_pkg::*; #(
   logic [N_DIES-1:0]                   in_flight;
 
   // REFILL ORDER
-  // One refill starts per slot, for the die whose list head became head first among the dies that
-  // want one. A head is renewed when an append lands on an empty list, and when a refill starts on a
-  // list that keeps a command after the pop (its successor is head from then on, though its tag is
-  // written three cycles later). A die that waited for a free entry so keeps its place when the entry
-  // frees, and a die served once goes behind every older head. A die whose refill is in flight and that will
-  // still have a free entry after its load (both entries free now) also holds its place: while its
-  // head is the oldest, no younger head starts, so a command queued behind its die's refill is not
-  // overtaken by commands that came after it. A wanting die therefore waits for at most
-  // N_DIES - 1 refills of other dies, and never for a head renewed after its own.
-  // older holds one bit for each pair i < j: the head of die i is older than the head of die j.
-  localparam int PAIRS = N_DIES * (N_DIES - 1) / 2;
-
-  function automatic int pair(input int i, input int j);
-    return i * N_DIES - i * (i + 1) / 2 + (j - i - 1);
-  endfunction
+  // One refill starts per slot. List heads are numbered in batches of a 3-bit count. A head is
+  // renewed when an append lands on an empty list, and when a refill starts on a list that keeps a
+  // command after the pop (the successor is head from that start, though its tag is written three
+  // cycles later); a renewed head joins the open batch, and the open batch moves on behind every
+  // renewal while it does not come round to the oldest, so heads renewed at different edges fall in
+  // different batches until eight are held, and later ones then share the newest. The oldest batch
+  // that has a die taking part goes first, the lower die first within a batch. When no die of the
+  // oldest batch takes part, the next batch becomes the oldest and the heads left in the old one
+  // join it, so a head that waits for a free entry keeps its place. A die takes part when it wants
+  // a refill, and also while its refill is in flight with its list still holding a command and both
+  // its entries free, since it will want again after the load: if such a die is the one chosen, no
+  // refill starts in that slot. The count is 3 bits because every bit is a scan flop on clk_core,
+  // whose seven chains must stay within 10% of clk_host's one.
+  localparam int BATCH_W = 3;
 
   logic [N_DIES-1:0] want;
   logic [N_DIES-1:0] turn;
   logic [N_DIES-1:0] renew;
-  logic [N_DIES-1:0] fresh;
-  logic [PAIRS-1:0] older;
-  logic [N_DIES-1:0][N_DIES-1:0] ahead;
+  logic [N_DIES-1:0][BATCH_W-1:0] batch;
+  logic [BATCH_W-1:0] oldest;
+  logic [BATCH_W-1:0] open;
+  logic [N_DIES-1:0][BATCH_W-1:0] rank;
+  logic [(1 << BATCH_W)-1:0][N_DIES-1:0] in_rank;
+  logic [N_DIES-1:0] first;
   logic [N_DIES-1:0] grant;
+  logic              advance;
   logic [DIE_W-1:0]  winner;
   logic [TAG_W-1:0]  winner_tag;
   logic [CLASS_W-1:0] winner_class;
   logic              winner_single;
 
+  // Lowest set bit through a prefix OR of logarithmic depth; x & -x would be a ripple carry.
+  function automatic logic [N_DIES-1:0] first_set(input logic [N_DIES-1:0] bits);
+    logic [N_DIES-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < N_DIES; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
+  endfunction
+
   always_comb begin
     for (int die = 0; die < N_DIES; die++) begin
       want[die] = entry_free[die] && !in_flight[die] && !fatal[die] && count[die] != '0;
       turn[die] = want[die] || (both_free[die] && in_flight[die] && !fatal[die] && count[die] != '0);
+      rank[die] = batch[die] - oldest;
     end
   end
 
-  // ahead[i][j]: die i goes before die j when both want.
+  // Dies taking part, by the age of their batch; the first non-empty rank is served. Each rank's
+  // lowest die is found in parallel, so the late inputs (the free entries) pass one prefix OR.
+  logic [(1 << BATCH_W)-1:0][N_DIES-1:0] pick;
+  logic [(1 << BATCH_W)-1:0] filled;
+  logic [(1 << BATCH_W)-1:0] below;
+  logic [(1 << BATCH_W)-1:0] served;
+
   always_comb begin
-    for (int i = 0; i < N_DIES; i++) begin
-      for (int j = 0; j < N_DIES; j++) begin
-        if (i == j) begin
-          ahead[i][j] = 1'b1;
-        end else if (i < j) begin
-          ahead[i][j] = older[pair(i, j)];
-        end else begin
-          ahead[i][j] = !older[pair(j, i)];
-        end
+    for (int r = 0; r < (1 << BATCH_W); r++) begin
+      for (int die = 0; die < N_DIES; die++) begin
+        in_rank[r][die] = turn[die] && rank[die] == BATCH_W'(r);
+      end
+      pick[r] = first_set(in_rank[r]);
+      filled[r] = in_rank[r] != '0;
+    end
+    below = filled << 1;
+    for (int span = 1; span < (1 << BATCH_W); span = span * 2) begin
+      below = below | (below << span);
+    end
+    served = filled & ~below;
+    first = '0;
+    for (int r = 0; r < (1 << BATCH_W); r++) begin
+      if (served[r]) begin
+        first = first | pick[r];
       end
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < N_DIES; i++) begin
-      grant[i] = want[i];
-      for (int j = 0; j < N_DIES; j++) begin
-        if (j != i && turn[j] && !ahead[i][j]) begin
-          grant[i] = 1'b0;
-        end
-      end
-    end
-  end
+  assign grant = first & want;
 
-  // A renewed head is the youngest. A start and an append to another die can land at one edge:
-  // the successor of the start was appended earlier, so it is the older of the two.
+  // The oldest batch moves on when none of its dies takes part; the open batch stays ahead of it
+  // and moves on behind every renewal while it does not come round to the oldest.
+  logic [BATCH_W-1:0] oldest_next;
+  logic               bump;
+
+  assign advance = in_rank[0] == '0;
+  assign oldest_next = advance ? oldest + BATCH_W'(1) : oldest;
+  assign bump = renew != '0 || oldest_next == open;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      older <= '0;
+      batch <= '0;
+      oldest <= '0;
+      open <= BATCH_W'(1);
     end else begin
-      for (int i = 0; i < N_DIES; i++) begin
-        for (int j = i + 1; j < N_DIES; j++) begin
-          if (renew[i] && renew[j]) begin
-            older[pair(i, j)] <= fresh[j];
-          end else if (renew[i] || renew[j]) begin
-            older[pair(i, j)] <= renew[j];
-          end
+      for (int die = 0; die < N_DIES; die++) begin
+        if (renew[die]) begin
+          batch[die] <= open;
+        end else if (advance && batch[die] == oldest) begin
+          batch[die] <= oldest_next;
         end
+      end
+      oldest <= oldest_next;
+      if (bump && open + BATCH_W'(1) != oldest_next) begin
+        open <= open + BATCH_W'(1);
       end
     end
   end
@@ -156,7 +185,7 @@ module dau_refill import dau_pkg::*; #(
   // changes its head, count, free entry or fatal flag at an even edge. The register splits the path
   // from the predictor array to the macro address registers.
   logic                    choice_valid;
-  logic [N_DIES-1:0]       choice;
+  logic [N_DIES-1:0]       choice;                 // choice_die decoded
   logic [DIE_W-1:0]        choice_die;
   logic [TAG_W-1:0]        choice_tag;
   logic [CLASS_W-1:0]      choice_class;
@@ -170,8 +199,13 @@ module dau_refill import dau_pkg::*; #(
     end
   end
 
+  always_comb begin
+    for (int die = 0; die < N_DIES; die++) begin
+      choice[die] = choice_die == DIE_W'(die);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    choice <= grant;
     choice_die <= winner;
     choice_tag <= winner_tag;
     choice_class <= winner_class;
@@ -310,9 +344,8 @@ module dau_refill import dau_pkg::*; #(
   // HEAD RENEWALS (the refill order's events)
   always_comb begin
     for (int die = 0; die < N_DIES; die++) begin
-      fresh[die] = append_valid && append_die == DIE_W'(die) && count[die] == '0;
-      renew[die] = fresh[die] || (start && choice[die]
-                                  && (!choice_single || (append_valid && append_die == choice_die)));
+      renew[die] = (append_valid && append_die == DIE_W'(die) && count[die] == '0)
+                   || (start && choice[die] && (!choice_single || (append_valid && append_die == choice_die)));
     end
   end
 

@@ -3,8 +3,8 @@
 
   // Requirements, Function: "any command already past its target goes ahead of all others". The
   // selection sees a die's next command only once the refill has loaded it; the interface note
-  // (Ordering rules) bounds that at 2 x N_DIES + 20 cycles from the command being ready: the
-  // specification (Per-die lists) starts the refill within N_DIES + 3 slots of the die wanting
+  // (Ordering rules) bounds that at 18 x N_DIES cycles from the command being ready: the
+  // specification (Per-die lists) starts the refill within 9 x N_DIES - 7 slots of the die wanting
   // one, the die wants within 2 cycles of the stamp or the admission ahead, the loaded command
   // takes part 8 cycles after the start, and the slot edge follows within 2 cycles.
   // A late command L is ready from the latest of: the cycle the block took it (its stamp), the
@@ -13,7 +13,6 @@
   // another die and not late, is admitted more than the bound after L became ready, the check fails.
   // Only admissions whose edge is exact count (dsp_ready high since before the admission), and
   // only commands of one time generation and epoch, L with a target far below the epoch.
-  localparam int HELD_PIPELINE = 18;             // 4 of the N_DIES + 3 slots, want, load, keys, slot
   localparam int HELD_RING = 4096;
   localparam int HELD_TARGET_MAX = 1 << 20;
 
@@ -31,7 +30,7 @@
   longint held_pairs;
 
   function automatic int held_bound();
-    return 2 * (n_dies + 1) + HELD_PIPELINE;
+    return 18 * n_dies;
   endfunction
 
   function automatic void held_reset();
