@@ -156,7 +156,7 @@ Per-die lists
 Each die has two entries in flops, head (E0) and next (E1), then a list in the next-pointer store: list head ``{tag, class}``, list tail tag and list count (commands held and not in flops). Every command enters the die's list; only the refill moves commands from the list into the flops. So ingress and refill never write one entry.
 
 - Append: with list count 0 the command becomes list head and tail, and nothing is written to the next-pointer store. Otherwise ``NP[tail] <= {tag, class, parity}`` and the command becomes the tail. Appends happen at odd edges.
-- Refill: when a die has a free entry (counting an admission in progress), a non-empty list and no refill in flight, it wants a refill of its list head. One refill starts per slot, for the wanting die whose list head became head first. A list head becomes head when an append lands on an empty list, and when a refill starts on a list that keeps a command after the pop (the successor is head from that start, though its tag is written three cycles later). An age matrix of one flop per pair of dies holds that order; the lower die goes first between heads of one edge, and a successor goes before an append to another die at the same edge. A die whose refill is in flight, whose list still holds a command and whose two entries are both free (so that it will want again after the load) keeps its place in the order: while its list head is the oldest, no younger head starts, and the slot stays empty. So a command never waits for the refill of a command that became head after it, and a die that wants a refill starts it within N_DIES + 3 slots (2 × N_DIES + 6 cycles): the slot whose choice was made before it wanted, at most N_DIES - 1 refills of dies with older heads (each such die then holds a younger head), and at most two slots held for dies whose refills started before it wanted. The loaded command takes part in an admission 8 cycles after its refill starts. The refill reads, in parallel at one even edge, NP[head tag] (the successor), bank B[head tag] (deadline, and the fields checked below) and LT[die, head class] (p). The list head becomes the successor if the list count after the pop is not 0. The entry is loaded into the die's first free entry with its tag's current age.
+- Refill: when a die has a free entry (counting an admission in progress), a non-empty list and no refill in flight, it wants a refill of its list head. One refill starts per slot. List heads carry a batch number of 3 bits. A head is renewed when an append lands on an empty list, and when a refill starts on a list that keeps a command after the pop (the successor is head from that start, though its tag is written three cycles later). A renewed head joins the open batch, and the open batch moves on behind every renewal while it does not come round to the oldest batch, so heads renewed at different edges fall in different batches until eight batches are held; later heads then share the newest. The oldest batch in which a die takes part goes first, and the lower die first within a batch. When no die of the oldest batch takes part, the next batch becomes the oldest and the heads left in the old one join it, so a head that waits for a free entry keeps its place ahead of later heads. A die takes part when it wants a refill, and also while its refill is in flight with its list still holding a command and both its entries free, since it will want again after the load; if that die is the one chosen, no refill starts in that slot, so a command queued behind its die's refill is not overtaken by commands whose heads were renewed after its own. A die that wants a refill is passed over by each other die at most three times (once from an older batch, and twice while both share the newest batch with eight held), and each such refill holds at most two slots before it, so its refill starts within 9 × N_DIES - 7 slots (2 × (9 × N_DIES - 7) cycles). The loaded command takes part in an admission 8 cycles after its refill starts. The batch number is 3 bits because every bit is a scan flop on clk_core, whose seven chains must stay within 10% of clk_host's one in length. The refill reads, in parallel at one even edge, NP[head tag] (the successor), bank B[head tag] (deadline, and the fields checked below) and LT[die, head class] (p). The list head becomes the successor if the list count after the pop is not 0. The entry is loaded into the die's first free entry with its tag's current age.
 - An append to a die whose list count is 0 while a refill of that die is in flight becomes the list head directly; the stale successor returned by the refill is ignored. A link write is forwarded to a refill read of the same address.
 - Integrity: the next-pointer word is stored in both NP macros with even parity over its 10 bits. A read takes the copy whose parity holds and counts ``ERR_NP`` when one copy fails. Parity is judged on a read whose word becomes the list's next head; a read that the pop empties, or that a same-address write forwards, is not judged, since its word is not used. Both copies bad on such a read, or a bank B word whose die, class or tag differs from the list's, is fatal for the die: it stops admitting, ``ERR_LINK`` counts, and its ``FATAL`` bit is set until reset.
 
