@@ -227,3 +227,13 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 108,484 base, 108,831 flight
      - 60.9%, 61.1%
+   * - r17
+     - d5ddcda, clean clone, ``make signoff THREADS=8 RECORD=--record``; refill order by an age matrix
+     - detailed route, stopped in the repair on extracted parasitics: clk_core scan chains 12.0% longer than clk_host's (record r17)
+     - +0.05 (placement), +0.11 (global route)
+     - 0
+     - +0.03 at 40 ps (placement)
+     - 0
+     - 0
+     - 104,999 placed
+     - 58.7% placed

@@ -136,8 +136,8 @@
   // LATE COMMANDS BEHIND A BACKLOG
   // Requirements, Function: "any command already past its target goes ahead of all others", most
   // late first (interface, Ordering rules). Six dies each hold two class 1 commands in their entries
-  // and one in their list while the dispatch port is closed; then the port opens and sixteen class 0
-  // commands, late from acceptance, arrive back to back for the next sixteen dies, idle. The
+  // and three in their list while the dispatch port is closed; then the port opens and sixteen class 0
+  // commands, late from acceptance, arrive about 4 cycles apart for the next sixteen dies, idle. The
   // admissions free the six dies' entries while the late commands arrive, so refills queue in
   // several batches at once (specification, Per-die lists). Each late command reaches the selection
   // in the order of its arrival, so the late commands are admitted in acceptance order: a command
@@ -152,17 +152,15 @@
     chan_service_min = 1;
     chan_service_max = 1;
     for (int die = 0; die < 6; die++) begin
-      for (int index = 0; index < 3; index++) begin
+      for (int index = 0; index < 5; index++) begin
         send_generated_tag(1, (shift + die) % n_dies, 1'b1, tag);
       end
     end
     wait_cycles(60);
     dsp_level = 1'b1;
     for (int index = 0; index < 16; index++) begin
-      send_generated_tag(0, (shift + 6 + index) % n_dies, 1'b0, late_tags[index]);
-    end
-    while (host_sent < host_pushed) begin
-      @(core_tick);
+      send_generated_tag(0, (shift + 6 + index) % n_dies, 1'b1, late_tags[index]);
+      wait_cycles(3);
     end
     for (int index = 0; index < 16; index++) begin
       late_ids[index] = tag_last_id[late_tags[index]];
