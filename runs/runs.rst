@@ -237,3 +237,13 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 0
      - 104,999 placed
      - 58.7% placed
+   * - r18
+     - 185a61f, clean clone, ``make signoff THREADS=8 RECORD=--record``; refill order in batches of a 3-bit count
+     - base to GDS, views and sign-off (r18_base, recorded), SIGNOFF PASS; flight ECO running
+     - +0.280 base (sign-off)
+     - 0
+     - +0.028 base at 40 ps (sign-off)
+     - 0
+     - 0
+     - 111,208 base
+     - 61.7%

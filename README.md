@@ -8,7 +8,14 @@ The routed base design of release run r16: bank B (HT2, HT3) on the north edge, 
 
 ## State
 
-**Release 1.0** (release commit 6a78f41; release sign-offs PASS at 2b2cf27 and at 6a78f41; release note `doc/release-1.0.rst`, hand-off note `doc/handoff.rst`). Every figure below is from run r16 unless a row names another run.
+**The refill order changed after release 1.0; the new layout is signed off for the base revision, and the flight revision is being built.** The round-robin refill choice let a late command queued behind its die's refill wait while commands that meet their target on other dies were admitted (H2 followed H1 by 24 to 38 cycles with up to 17 class 1 commands between). Commit 185a61f orders list heads in batches of a 3-bit count instead (specification, Per-die lists); the bench's ``late_refill`` run admits H2 6 cycles after H1 with none between, with every die as H's die, and fails on the previous RTL and on the broken copy of ``make refill-broken``. An age matrix (run r17) met the case too but took clk_core's scan chains 12.0% past clk_host's, against the 10% of the requirements; the batch order keeps them at 9.8%.
+
+**Run r18** is `make signoff THREADS=8 RECORD=--record` from a clean checkout of commit 185a61f (`build/` a link to a fresh folder under /var/cache); the base views it built were committed (92b709a) before its base sign-off read them:
+
+- Base revision, r18_base: **SIGNOFF PASS**, 29 checks (`runs/r18/signoff_base_summary.txt`). Setup +0.280 ns at slow_1p08V_125C with max RC, hold +0.028 ns at fast_1p32V_m40C with min RC and 40 ps, every RTL compare point proved, 111,208 cells without fillers, 61.7% utilisation, 96.6 mW at the bench workload, static drop 0.045% (VDD), scan chains of 1,302 flops on clk_core and 1,174 on clk_host (spread 9.8%).
+- Flight revision, r18_flight: the flight ECO runs on r18_base's final database; not yet signed off.
+
+**Release 1.0** (release commit 6a78f41, run r16, release note `doc/release-1.0.rst`) holds the round-robin refill RTL. The rest of this README, the specification's review table and the hand-off note still give run r16's figures of that RTL unless a line names run r18.
 
 **Run r16** is `make signoff THREADS=8 RECORD=--record` from a clean checkout of commit 5888683 (`build/` a link to a fresh folder under /var/cache), which built both revisions from the RTL and signed each off, and renewed `runs/signoff.csv`:
 
