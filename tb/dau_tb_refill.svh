@@ -25,7 +25,7 @@
     int tag;
     int late_ids [4];
     int h_tags [2];
-    int c_tags [64];
+    int c_tags [256];
     int h_ids [2];
     int first_class1;
     longint gap;
@@ -209,7 +209,7 @@
     for (int repetition = 0; repetition < 6; repetition++) begin
       late_refill_case(repetition, 40);
     end
-    late_refill_case(6, 120);
+    late_refill_case(6, 236);
     for (int h = 1; h < n_dies; h++) begin
       late_refill_case(6 + h, n_dies - 7, h);
     end
