@@ -1,7 +1,7 @@
 BATROUN-DAU hand-off
 ====================
 
-This note is for the engineer who integrates BATROUN-DAU into a chip. It lists what is delivered for the industrial (base) and flight revisions, how to rebuild it, and what the chip must provide. The behaviour at the ports is in the interface note; the design and the flow are in the specification. Figures come from release run r16 (``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 5888683) unless a row names another run. The tables under "Figures of the release run" are generated from that run's build by ``make handoff-tables`` (``flow/report/handoff_tables.py``).
+This note is for the engineer who integrates BATROUN-DAU into a chip. It lists what is delivered for the industrial (base) and flight revisions, how to rebuild it, and what the chip must provide. The behaviour at the ports is in the interface note; the design and the flow are in the specification. Figures come from release run r18 (``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f) unless a row names another run. The tables under "Figures of the release run" are generated from that run's build by ``make handoff-tables`` (``flow/report/handoff_tables.py``).
 
 Deliverables
 ------------
@@ -46,8 +46,8 @@ The committed views lie in ``views/base`` and ``views/flight``. Both sign-off co
 
 Rebuilding:
 
-- ``make signoff THREADS=8`` builds both revisions from the RTL to their views and sign-offs (3 hours 21 minutes on 8 threads in run r16). ``make views`` and ``make flight-views`` rebuild the views of one revision from its final database. ``make views-commit`` and ``make flight-views-commit`` copy the small views into ``views/``.
-- The sha256 figures below hold at ``THREADS=8`` with this machine's OpenROAD, Yosys and KLayout. Run r16's base build equals an earlier build of the same flow byte for byte in its DEF, final database and netlist, its flight build equals a 4-thread build of the same flow, and the GDS is written without timestamps, so a rebuild at the release commit gives the same sha256.
+- ``make signoff THREADS=8`` builds both revisions from the RTL to their views and sign-offs (4 hours 27 minutes on 8 threads in run r18). ``make views`` and ``make flight-views`` rebuild the views of one revision from its final database. ``make views-commit`` and ``make flight-views-commit`` copy the small views into ``views/``.
+- The sha256 figures below are those of run r18's build at ``THREADS=8`` with this machine's OpenROAD, Yosys and KLayout. The flow of run r16 rebuilt byte for byte (its base equal to an earlier build of the same flow, its flight build equal to a 4-thread build) and writes the GDS without timestamps; run r18 was built once, so its repetition was not checked.
 
 Timing models:
 
@@ -153,7 +153,7 @@ Listed, with cause:
 
 - Size: the block is about 3.5 times the first estimate of 31,000 placed cells (size table), most of it in the predictor array and the command FIFO at N_DIES = 24, the lowest value the requirements allow.
 - Antenna values: the abstract carries no antenna gate or diffusion areas on its pins (OpenROAD's ``write_abstract_lef`` writes none), so a chip router's antenna check does not see the gates behind the block's inputs. Every input port drives flops next to its pin. The chip checks the nets into the block on the merged GDS with the kit's antenna deck, or puts an ``sg13g2_antennanp`` beside each pin of the block at the top.
-- Clock tree: the builder puts ``sg13g2_buf_16`` under the clock gates (1,205 of clk_core's 2,199 buffers in run r16), and the densest placement windows after the tree hold them.
+- Clock tree: the builder puts ``sg13g2_buf_16`` under the clock gates (1,205 of clk_core's 2,232 buffers in run r18), and the densest placement windows after the tree hold them.
 - Launch flops that drive the same address or data pin of two SRAMs stand between the two macros, up to about 540 um from the farther pin; their paths meet timing with margin (the SRAM address has several ns to spare).
 - SRAM pins: the kit's SRAM pins lie on a 5 nm grid about 0.51 um apart, so they cannot all stand on the 0.48 um Metal2 columns; every macro is placed with the pins' centre line on a 0.42 um horizontal track, and the router reaches them without a DRT-1010 message.
 
@@ -161,7 +161,7 @@ Not run:
 
 - The kit's SRAM macros are black boxes to LVS (the kit ships their abstract and GDS, not a schematic to compare inside).
 - Gate-level simulation with SDF back-annotation: the gate-level bench runs on the final netlist without delays (sign-off's gatesim check).
-- The deck's density rules: neither sign-off's drc check nor the run with the kit's extra rules (``make drc-extra``, which passes on both GDS of run r16) checks them; the chip's fill and density check covers the block.
+- The deck's density rules: neither sign-off's drc check nor the run with the kit's extra rules (``make drc-extra``, whose base half passes on run r18's base GDS; its flight half was not run on run r18) checks them; the chip's fill and density check covers the block.
 
 Figures of the release run
 --------------------------

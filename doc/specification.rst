@@ -523,7 +523,7 @@ Its own check (``eco/flight/targets.py``) holds the result to fewer than 3% of t
 Review
 ------
 
-The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Its figures come from the release run, r16: ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 5888683, which builds both revisions and signs each off (r16_base and r16_flight, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV), and the release sign-offs ``signoff run --release`` of both configurations (r16_release_base, r16_release_flight). Bench figures are from sign-off's bench check in run r16_base, on the RTL of d355cf8. Rows that name run r4_place hold placed figures from that run (commit 433e19b, with placement parasitics and ideal clocks); the sign-off figures beside them are run r16's.
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Its figures come from run r18: ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f, which builds both revisions and signs each off (r18_base and r18_flight, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV), and the release sign-offs ``signoff run --release`` of both configurations on that build, which are open at this commit (this note's commit). Bench figures are from sign-off's bench check in run r18_base, on the RTL of 185a61f. Rows that name run r4_place hold placed figures from that run (commit 433e19b, with placement parasitics and ideal clocks); the sign-off figures beside them are run r18's.
 
 .. list-table::
    :header-rows: 1
@@ -535,112 +535,116 @@ The table holds every requirement that can be checked, every risk that the requi
      - State
    * - clk_core
      - 133.3 MHz (7.5 ns) setup at the slow corner with OCV.
-     - Sign-off timing, run r16_base
-     - met, +0.184 ns worst setup slack at slow_1p08V_125C with max RC in run r16_base; +0.376 ns in run r16_flight
+     - Sign-off timing, run r18_base
+     - met, +0.280 ns worst setup slack at slow_1p08V_125C with max RC in run r18_base; +0.335 ns in run r18_flight
    * - clk_host
      - 125 MHz (8.0 ns), asynchronous, on the FIFO write side only.
-     - Sign-off timing, run r16_base
-     - met, +2.755 ns worst clk_host setup slack at slow_1p08V_125C with max RC in run r16_base
+     - Sign-off timing, run r18_base
+     - met, +2.551 ns worst clk_host setup slack at slow_1p08V_125C with max RC in run r18_base
    * - Scan shift
      - 25 MHz (40 ns) on both clocks in the shift mode.
-     - Sign-off timing of the shift mode, run r16_base
-     - met, +28.39 ns worst clk_core setup slack at slow_1p08V_125C in the shift mode in run r16_base
+     - Sign-off timing of the shift mode, run r18_base
+     - met, +28.40 ns worst clk_core setup slack at slow_1p08V_125C in the shift mode in run r18_base
    * - Setup uncertainty
      - 225 ps on every clock.
-     - Flow and sign-off constraints; sign-off check ``sdc``, run r16_base
-     - met, 0.225 ns on both clocks in both modes, and the sdc check passes in run r16_base
+     - Flow and sign-off constraints; sign-off check ``sdc``, run r18_base
+     - met, 0.225 ns on both clocks in both modes, and the sdc check passes in run r18_base
    * - Hold, base
      - Hold met with 40 ps uncertainty at the fast corner.
-     - Sign-off timing, run r16_base
-     - met, +0.015 ns worst hold slack at fast_1p32V_m40C with min RC and 40 ps (``cmd_data[124]`` to its port register) in run r16_base
+     - Sign-off timing, run r18_base
+     - met, +0.028 ns worst hold slack at fast_1p32V_m40C with min RC and 40 ps (``cmd_data[46]`` to its port register) in run r18_base
    * - Hold, flight
      - Hold met with 60 ps uncertainty at the fast corner after the ECO.
-     - Flight sign-off, run r16_flight
-     - met, +0.007 ns worst hold slack with 60 ps at fast_1p32V_m40C with min RC in run r16_flight
+     - Flight sign-off, run r18_flight
+     - met, +0.017 ns worst hold slack with 60 ps at fast_1p32V_m40C with min RC in run r18_flight
    * - Transition, base
      - At most 1.0 ns on core nets.
-     - Sign-off check ``electrical``, run r16_base
-     - met, no pin over its slew, capacitance or fanout limit in run r16_base; worst slew 0.438 ns at slow_1p08V_125C; the SRAM output load stage found no net to buffer (largest SRAM output net 17.8 fF against 64 fF)
+     - Sign-off check ``electrical``, run r18_base
+     - met, no pin over its slew, capacitance or fanout limit in run r18_base; worst slew 0.469 ns at slow_1p08V_125C (an SRAM data input of the latency table); the SRAM load stage found no net to buffer (largest SRAM output net 20.8 fF against 64 fF)
    * - Transition, flight
      - At most 0.6 ns on core nets after the ECO.
-     - Flight sign-off check ``electrical``, run r16_flight
-     - met, no pin over 0.6 ns in run r16_flight, from 297 nets over 0.6 ns on the base before the ECO (flow extraction, run r16)
+     - Flight sign-off check ``electrical``, run r18_flight
+     - met, no pin over 0.6 ns in run r18_flight, from 328 nets over 0.6 ns on the base before the ECO (flow extraction, run r18)
    * - Hold buffers
      - Under 8% of cell area after the ECO.
-     - Flight ECO target check (``make flight-targets``), run r16
-     - met, hold buffers 0.80% of the standard-cell area in run r16's flight revision
+     - Flight ECO target check (``make flight-targets``), run r18
+     - met, hold buffers 0.78% of the standard-cell area in run r18's flight revision
    * - Input delay
      - Command port 3.2 ns of clk_host and completion port 3.4 ns of clk_core.
-     - Sign-off checks ``constrained`` and ``slack``, run r16_base
-     - met, no setup or hold endpoint fails in either mode at any corner in run r16_base
+     - Sign-off checks ``constrained`` and ``slack``, run r18_base
+     - met, no setup or hold endpoint fails in either mode at any corner in run r18_base
    * - Output delay
      - Dispatch port 3.8 ns of clk_core.
-     - Sign-off checks ``constrained`` and ``slack``, run r16_base
-     - met, no setup or hold endpoint fails in either mode at any corner in run r16_base
+     - Sign-off checks ``constrained`` and ``slack``, run r18_base
+     - met, no setup or hold endpoint fails in either mode at any corner in run r18_base
    * - Modes
      - Functional and scan shift modes, with full scan and clock gating.
-     - Sign-off timing in both modes, run r16_base
-     - met, setup +0.184 ns in the functional mode and +28.39 ns in the shift mode at slow_1p08V_125C with max RC, hold met in both modes at every corner in run r16_base
+     - Sign-off timing in both modes, run r18_base
+     - met, setup +0.280 ns in the functional mode and +28.40 ns in the shift mode at slow_1p08V_125C with max RC, hold met in both modes at every corner in run r18_base
    * - Outline
      - Rectangle of 1.6:1 east-west from a 56% starting utilisation.
-     - Floorplan check (``make check-floorplan``), run r4_place; sign-off goal ``die_area_um2``, run r16_base
-     - met, core 2,376.96 x 1,489.32 um (1.596:1) from 56.0% at the outline in run r4_place; die 2,417.28 x 1,534.68 um (3,709,751 um2) at the goal in run r16_base
+     - Floorplan check (``make check-floorplan``), run r4_place; sign-off goal ``die_area_um2``, run r18_base
+     - met, core 2,376.96 x 1,489.32 um (1.596:1) from 56.0% at the outline in run r4_place; die 2,417.28 x 1,534.68 um (3,709,751 um2) at the goal in run r18_base
    * - Pins
      - Command and configuration west, dispatch and completions east, clocks and scan south.
-     - Floorplan check, run r4_place; pin measurement (``flow/measure/sram_pins.py``) and detailed-route logs, run r16
-     - met, no signal pin off its planned edge; all 323 port pins on a track of their layer and all 2,180 SRAM signal pins with their centre on a 0.42 um horizontal track (16 on a 0.48 um Metal2 column, which their 5 nm grid allows no more); 0 DRT-1010 messages in detailed route, repair, useful skew and SRAM load stage (run r16)
+     - Floorplan check, run r4_place; pin measurement (``flow/measure/sram_pins.py``) and detailed-route logs, run r18
+     - met, no signal pin off its planned edge; all 323 port pins on a track of their layer and all 2,180 SRAM signal pins with their centre on a 0.42 um horizontal track (16 on a 0.48 um Metal2 column, which their 5 nm grid allows no more); 0 DRT-1010 messages in detailed route, repair, useful skew and SRAM load stage (run r18)
    * - Layers
      - Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip.
-     - Sign-off checks ``routing`` and ``grid``, run r16_base
-     - met, signal wire on Metal2 (1,158,098 um), Metal3 (2,024,760 um), Metal4 (1,154,930 um) and Metal5 (1,477,231 um), none on TopMetal1 or TopMetal2, 0 nets above Metal5 and 0 supply nets above TopMetal1 in run r16_base
+     - Sign-off checks ``routing`` and ``grid``, run r18_base
+     - met, signal wire on Metal2 to Metal5 only (5,918,600 um in all), none on TopMetal1 or TopMetal2, 0 nets above Metal5 and 0 supply nets above TopMetal1 in run r18_base
    * - IR drop
      - Static drop at most 3% per rail.
-     - Sign-off check ``ir``, run r16_base
-     - met, 0.067% (0.81 mV) on VSS and 0.050% (0.60 mV) on VDD in run r16_base
+     - Sign-off check ``ir``, run r18_base
+     - met, 0.045% (0.54 mV) on VDD and 0.038% (0.45 mV) on VSS in run r18_base
    * - Admission rate
      - One admission every 2 cycles, sustained.
-     - Bench run ``workload`` (``admit_interval``), sign-off check ``bench``, run r16_base
+     - Bench run ``workload`` (``admit_interval``), sign-off check ``bench``, run r18_base
      - met, 2.000 cycles
    * - Completion rate
      - One completion every 2 cycles, sustained.
-     - Bench run ``workload`` (``cpl_interval``), sign-off check ``bench``, run r16_base
+     - Bench run ``workload`` (``cpl_interval``), sign-off check ``bench``, run r18_base
      - met, 2.000 cycles
    * - Correction latency
      - A completion's correction reaches the selection within 6 cycles.
-     - Bench run ``workload`` (``correction_cycles``), sign-off check ``bench``, run r16_base
+     - Bench run ``workload`` (``correction_cycles``), sign-off check ``bench``, run r18_base
      - met, 5 cycles against the limit of 6
+   * - Refill order
+     - Any command already past its target goes ahead of all others; a command waiting behind its die's refill is loaded before commands whose list heads came later, and takes part in the selection within 18 x N_DIES cycles of being ready.
+     - Bench run ``late_refill`` and the held-command check in every bench run, sign-off check ``bench``, run r18_base and r18_release_base; ``make refill-broken`` (CI)
+     - met, H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die (the round-robin RTL: 24 to 38 cycles with up to 17 between); the late commands behind a backlog leave in acceptance order; the held-command check judged 32 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (the round-robin RTL: 644 pairs, worst 29 cycles, and 59 failed checks); it fails on the broken copy of make refill-broken (H2 held 476 cycles)
    * - Busy-until update
      - The 24-bit compare-select and add completes in one cycle.
-     - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r16_base
-     - met, +0.26 ns on the predictor keys at slow_1p08V_125C at placement (run r4_place), and no setup endpoint fails at slow_1p08V_125C with max RC in run r16_base
+     - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r18_base
+     - met, +0.26 ns on the predictor keys at slow_1p08V_125C at placement (run r4_place), and no setup endpoint fails at slow_1p08V_125C with max RC in run r18_base
    * - Scan
      - Full scan in eight chains, none mixing clocks, within 10% in length.
-     - Scan report and ``make gate-checks`` on run r16's final netlist
-     - met, 7 chains of 1,295 flops on clk_core and 1 of 1,174 on clk_host (9.3% spread) in run r16
+     - Scan report and ``make gate-checks`` on run r18's final netlist
+     - met, 7 chains of 1,301 to 1,302 flops on clk_core and 1 of 1,174 on clk_host (9.8% spread) in run r18; the refill order is held to 3 bits a die for this (run r17, with 276 more flops, had 12.0%)
    * - Gate-level checks
      - A scan flush passes through every chain, and no control output is unknown after reset.
-     - ``make gate-checks`` on the final netlists of both revisions, run r16
-     - met, the flush passes on all 8 chains and the four-state reset check passes on both final netlists, and each broken copy fails as expected (run r16)
+     - ``make gate-checks`` on the final netlists of both revisions, run r18
+     - met, the flush passes on all 8 chains and the four-state reset check passes on both final netlists, and each broken copy fails as expected (run r18)
    * - ECO limits
      - Under 3% of instances added or resized, no cell moved over 20 um, setup non-negative at the slow corner.
-     - Flight ECO target check and flight sign-off timing, run r16 and run r16_flight
-     - met, 347 cells added and 808 resized of 108,491 base instances (1.06%), none removed, farthest move 8.16 um, no macro moved, and setup +0.376 ns at slow_1p08V_125C with max RC in run r16_flight
+     - Flight ECO target check and flight sign-off timing, run r18 and run r18_flight
+     - met, the ECO's four passes added 384 cells and resized 917 of 111,215 base instances (1.17%), none removed, 299 moved, the farthest 17.22 um, no macro moved, hold buffers 0.78% of the cell area in run r18_flight
    * - ECO equivalence
      - The ECO netlist is proved equivalent to the unchanged RTL.
-     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r16_flight
-     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r16_flight
+     - Flight sign-off checks ``equiv``, ``rtl`` and ``frozen``, run r18_flight
+     - met, the flight netlist is equivalent to the synthesised netlist and to the RTL, and ports, logic, clock tree, pins and outline equal the base's in run r18_flight
    * - Size
      - About 31,000 placed cells, with 24 to 48 dies allowed.
-     - Sign-off figures, run r16_base
-     - miss, 108,484 cells without fillers after routing in run r16_base at N_DIES = 24, the lowest value allowed
+     - Sign-off figures, run r18_base
+     - miss, 111,208 cells without fillers after routing in run r18_base at N_DIES = 24, the lowest value allowed
    * - Size check
      - The sign-off size check compares the synthesised logic cells with its own bar.
-     - Sign-off check ``size``, run r16_base
-     - met, 88,640 logic cells (at most 93,000) and 97,412 synthesised cells in run r16_base
+     - Sign-off check ``size``, run r18_base
+     - met, 90,690 logic cells (at most 93,000) and 99,438 synthesised cells in run r18_base
    * - Bench
      - The self-checking testbench passes on the RTL.
-     - Sign-off check ``bench``, run r16_base
-     - met, every bench run passes on the RTL of d355cf8 in run r16_base
+     - Sign-off check ``bench``, run r18_base
+     - met, every bench run passes on the RTL of 185a61f in run r18_base
    * - Model
      - The reference model passes its unit tests.
      - ``python3 -m pytest model`` (CI)
@@ -648,116 +652,116 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Next-pointer integrity
      - A single-copy parity error takes the intact copy and counts ``ERR_NP``; both copies bad is fatal for the die alone, counts ``ERR_LINK`` and sets its ``FATAL`` bit until reset.
      - Upset bench, an extra bench of sign-off that inverts bits of each NP copy in the SRAM model's array (sign-off checks ``coverage`` and ``mutants``, ``make upset``); ``make upset-broken`` on the RTL with ``copy1_ok`` tied to 1
-     - met, passes on the RTL of d355cf8 (two upsets in each copy and one in both, at the head word of a three-command list); catches ``copy1_ok`` stuck at 1 in run r16_base's mutants check, and fails on the broken copy (CI)
+     - met, passes on the RTL of 185a61f (two upsets in each copy and one in both, at the head word of a three-command list); catches ``copy1_ok`` stuck at 1 in run r18_base's mutants check, and fails on the broken copy (CI)
    * - Coverage
      - The benches reach 90% of the RTL's lines and of its branches.
-     - Sign-off check ``coverage``, run r16_base and the release sign-off r16_release_base
-     - met, 100% of lines and 99.6% of branches with the upset bench in run r16_base; 99.7% of lines and 98.8% of branches by the main bench alone in r16_release_base, which is what counts at a release
+     - Sign-off check ``coverage``, run r18_base and the release sign-off r18_release_base
+     - met, 100% of lines and 99.6% of branches with the upset bench in run r18_base; 99.7% of lines and 98.8% of branches by the main bench alone in run r18_base, which is what counts at a release
    * - Mutants
      - The benches catch the drawn mutants over all modules and in control logic.
-     - Sign-off check ``mutants``, run r16_base and the release sign-off r16_release_base
-     - met, 30 of 30 and 20 of 20 in control logic caught with the upset bench in run r16_base; 30 of 30 and 19 of 20 (95%, against the bar of 70%; the survivor is mutant 108, ``u_refill.copy1_ok`` stuck at 1, which only the upset bench reaches) by the main bench alone in r16_release_base
+     - Sign-off check ``mutants``, run r18_base and the release sign-off r18_release_base
+     - met, 28 of 30 and 20 of 20 in control logic caught with the upset bench in run r18_base, on the bench of 185a61f (survivors 22 and 25, rank compares of the refill order); the later bench (late_refill round every die, late commands behind a backlog) leaves only mutant 25 (die 18's rank-1 compare with bit 1 stuck at 0) in a sources sign-off at 3bafad9: 29 of 30, and 19 of 20 in control logic by the main bench alone (95%, against the bar of 70%)
    * - Gate-level bench
      - The bench passes on the synthesised and final netlists.
-     - Sign-off check ``gatesim``, run r16_base and run r16_flight
+     - Sign-off check ``gatesim``, run r18_base and run r18_flight
      - met, every bench run passes on the synthesised and final netlists from three random starts and from all ones in both
    * - Equivalence
      - The final netlist is proved equal to the synthesised netlist and the RTL.
-     - Sign-off checks ``equiv`` and ``rtl``, run r16_base
-     - met, both checks pass on the final netlist in run r16_base, with every compare point of the RTL check proved (run r14_base left 2 of 32,595 on random cycles, cured by d355cf8)
+     - Sign-off checks ``equiv`` and ``rtl``, run r18_base
+     - met, both checks pass on the final netlist in run r18_base, with every compare point of the RTL check proved (run r14_base left 2 of 32,595 on random cycles, cured by d355cf8)
    * - Crossings
      - Every crossing has a listed scheme, and the netlist has no structural fault.
-     - Sign-off checks ``crossings`` and ``structure``, run r16_base and run r16_flight
+     - Sign-off checks ``crossings`` and ``structure``, run r18_base and run r18_flight
      - met, both checks pass on both final netlists
    * - Clock tree
      - Clocks are propagated through a built tree.
-     - Sign-off check ``clocks``, run r16_base; clock measurement (``flow/measure/clocks.tcl``), run r16
-     - met, every clock pin under 150 ps at typ_1p20V_25C (worst 81.7 ps) in run r16_base; clk_core register skew 0.260 ns at slow_1p08V_125C and 0.135 ns at fast_1p32V_m40C, SRAM clock pins -0.040 to +0.066 ns from the register mean (flow extraction, run r16), against 0.537 ns in run r14
+     - Sign-off check ``clocks``, run r18_base; clock measurement (``flow/measure/clocks.tcl``), run r18
+     - met, every clock pin under 150 ps at typ_1p20V_25C (worst 88.5 ps) in run r18_base; clk_core register skew 0.313 ns at slow_1p08V_125C, SRAM clock pins -0.068 to +0.069 ns from the register mean (flow extraction, run r18), against 0.537 ns in run r14
    * - Routing
      - Every net routed with no open, short or antenna violation.
-     - Sign-off checks ``routing`` and ``antenna``, run r16_base and run r16_flight
-     - met, 0 of 106,798 signal nets open, no short, no router marker and no antenna violation in run r16_base; the same in run r16_flight
+     - Sign-off checks ``routing`` and ``antenna``, run r18_base and run r18_flight
+     - met, 0 of 109,500 signal nets open, no short, no router marker and no antenna violation in run r18_base; the same in run r18_flight
    * - Extracted timing
      - Setup and hold in both modes at both corners with extracted parasitics and 5% OCV.
-     - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r16_base
-     - met, setup +0.184 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r16_base
+     - Sign-off checks ``corners``, ``parasitics`` and ``slack``, run r18_base
+     - met, setup +0.280 ns at slow_1p08V_125C with max RC, shift-mode setup met, hold met at every corner in run r18_base
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
-     - Sign-off checks ``drc`` and ``lvs``, run r16_base and run r16_flight; ``make drc-extra``, run r16
-     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in both; the drc check with the kit's extra rules passes on the base GDS (87 minutes on 4 threads) and on the flight GDS (85 minutes on 7 threads) of run r16 (``runs/r16/drc_extra_base.txt``, ``runs/r16/drc_extra_flight.txt``); the density rules are not checked by that run
+     - Sign-off checks ``drc`` and ``lvs``, run r18_base and run r18_flight; ``make drc-extra``, run r18
+     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in both; the drc check with the kit's extra rules passes on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``) and was not run on the flight GDS of run r18; the density rules are not checked by either
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r16 (run r16_base, run r16_flight); ``signoff run --release`` on both, r16_release_base and r16_release_flight
-     - met, SIGNOFF PASS for both revisions from one command on a clean checkout of 5888683 (run r16), and under the release bars (r16_release_base, r16_release_flight)
+     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r18 (run r18_base, run r18_flight); ``signoff run --release`` on both, r18_release_base and r18_release_flight
+     - met, SIGNOFF PASS for both revisions from one command on a clean checkout of 185a61f (run r18: r18_base 29 checks, r18_flight 30); the release sign-offs of run r18 are open (the base's was still running at this commit, the flight's not run)
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
-     - Placed timing of the selection, run r4_place, and sign-off timing, run r16_base
-     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r16_base
+     - Placed timing of the selection, run r4_place, and sign-off timing, run r18_base
+     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r18_base
    * - Risk, fan-out
      - The timestamp and the class targets fan out to every predictor.
-     - Placed timing of the predictor keys, run r4_place, and sign-off timing, run r16_base
-     - met, +0.26 ns at slow_1p08V_125C at placement, and no setup endpoint fails at slow_1p08V_125C with max RC in run r16_base
+     - Placed timing of the predictor keys, run r4_place, and sign-off timing, run r18_base
+     - met, +0.26 ns at slow_1p08V_125C at placement, and no setup endpoint fails at slow_1p08V_125C with max RC in run r18_base
    * - Risk, refill
      - The head-refill path runs from the macros across the block to the array.
-     - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r16_base
-     - met, the worst setup path is +0.184 ns from u_admit.adm_hot[1] to u_refill.start_tag[4] at slow_1p08V_125C with max RC in run r16_base, where the useful-skew stage found no endpoint under its target
+     - Placed timing of the macro reads and the refill choice, run r4_place, and sign-off timing, run r18_base
+     - met, no setup endpoint fails at slow_1p08V_125C with max RC in run r18_base, whose worst path (+0.280 ns) ends at a predictor key; the refill choice in batches keeps the late free-entry inputs to one prefix OR per batch
    * - Risk, hold room
      - At high utilisation there is little room for the ECO's hold buffers.
-     - Density measurement (``flow/measure/density.py``) and flight ECO record, run r16
-     - met, densest 40 x 20 um window 0.947 after routing with 1,800 windows over 0.90 (run r16; 0.993 and 19,094 in run r14), and the flight ECO's four passes undid no resizes (4 in run r14)
+     - Density measurement (``flow/measure/density.py``) and flight ECO record, run r18
+     - met, densest 40 x 20 um window 0.954 after routing with 1,692 windows over 0.90 (run r18; 0.993 and 19,094 in run r14), and the flight ECO's four passes stayed within its limits (``make flight-targets``)
    * - DR-1
      - Ingress and refill race on one die.
-     - Bench run ``race``, sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
+     - Bench run ``race``, sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f
    * - DR-2
      - Dispatch back-pressure overruns the skid buffer.
-     - Bench run ``backpressure``, sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
+     - Bench run ``backpressure``, sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f
    * - DR-3
      - The latency table cannot hold program and erase times.
-     - Model tests, bench run ``train``, sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8; the model tests pass (CI)
+     - Model tests, bench run ``train``, sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f; the model tests pass (CI)
    * - DR-4
      - Admission and correction write busy-until in the same cycle.
-     - Bench run ``race`` (offsets -3 to +3), sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
+     - Bench run ``race`` (offsets -3 to +3), sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f
    * - DR-5
      - The die just admitted cannot win the next slot.
-     - Bench run ``one_die``, sign-off timing, run r16_base
-     - met, the bench run passes in run r16_base and no setup endpoint fails at slow_1p08V_125C with max RC
+     - Bench run ``one_die``, sign-off timing, run r18_base
+     - met, the bench run passes in run r18_base and no setup endpoint fails at slow_1p08V_125C with max RC
    * - DR-6
      - The single-die refill rate was overstated.
-     - Bench run ``one_die`` (``one_die_interval``), sign-off check ``bench``, run r16_base
-     - met, 6 cycles in run r16_base
+     - Bench run ``one_die`` (``one_die_interval``), sign-off check ``bench``, run r18_base
+     - met, 6 cycles in run r18_base
    * - DR-7
      - Timestamp wrap at long idles, long holds and large targets.
-     - Bench runs ``wrap`` and ``config``, sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
+     - Bench runs ``wrap`` and ``config``, sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f
    * - DR-8
      - Completions during the table sweep and for dies with nothing in flight.
-     - Bench runs ``reset`` and ``config``, sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
+     - Bench runs ``reset`` and ``config``, sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f
    * - DR-9
      - The core was sized at 69% utilisation.
-     - Utilisation report and global route, run r16
-     - met, 60.9% utilisation after routing and global-route overflow 0 (Metal2 57.7%, Metal3 57.7%, Metal4 26.9%, Metal5 27.3%) in run r16
+     - Utilisation report and global route, run r18
+     - met, 61.7% utilisation after routing and global-route overflow 0 (Metal2 57.9%, Metal3 58.0%, Metal4 26.2%, Metal5 29.5%) in run r18
    * - DR-10
      - Bank B faced a channel with no rows.
-     - Sign-off timing and electrical check, run r16_base
-     - met, no setup path fails at slow_1p08V_125C with max RC and no pin is over its slew or capacitance limit in run r16_base; bank B's capture flops lie within 44.5 um of their pins (run r16)
+     - Sign-off timing and electrical check, run r18_base
+     - met, no setup path fails at slow_1p08V_125C with max RC and no pin is over its slew or capacitance limit in run r18_base; bank B's capture flops lie within 47.8 um of their pins (run r18)
    * - SR-1
      - An admission hid the other dies of its group for one slot.
-     - Bench run ``order``, sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8
+     - Bench run ``order``, sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f
    * - SR-2
      - An overrun was counted twice.
-     - Model test, bench run ``order``, sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8; the model tests pass (CI)
+     - Model test, bench run ``order``, sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f; the model tests pass (CI)
    * - SR-3
      - A registered ``dsp_ready`` cannot tell whether the word on the port moved.
-     - Bench run ``backpressure``, sign-off timing, run r16_base
-     - met, the bench run passes in run r16_base; ``dsp_ready`` to the dispatch queue has +1.81 ns of setup slack at typ_1p20V_25C and no setup endpoint fails at slow_1p08V_125C with max RC
+     - Bench run ``backpressure``, sign-off timing, run r18_base
+     - met, the bench run passes in run r18_base; ``dsp_ready`` to the dispatch queue has +1.82 ns of setup slack at typ_1p20V_25C and no setup endpoint fails at slow_1p08V_125C with max RC
    * - SR-4
      - The correction subtracted the table's current p.
-     - Model test, bench run ``order``, sign-off check ``bench``, run r16_base
-     - met, passes in sign-off check ``bench`` of run r16_base on the RTL of d355cf8; the model tests pass (CI)
+     - Model test, bench run ``order``, sign-off check ``bench``, run r18_base
+     - met, passes in sign-off check ``bench`` of run r18_base on the RTL of 185a61f; the model tests pass (CI)

@@ -239,11 +239,11 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 58.7% placed
    * - r18
      - 185a61f, clean clone, ``make signoff THREADS=8 RECORD=--record``; refill order in batches of a 3-bit count
-     - base to GDS, views and sign-off (r18_base, recorded), SIGNOFF PASS; flight ECO running
-     - +0.280 base (sign-off)
+     - both revisions to GDS, views and sign-off (r18_base, r18_flight, recorded), SIGNOFF PASS for both (29 and 30 checks); 4 hours 27 minutes on 8 threads beside other runs
+     - +0.280 base, +0.335 flight (sign-off)
      - 0
-     - +0.028 base at 40 ps (sign-off)
+     - +0.028 base at 40 ps, +0.017 flight at 60 ps (sign-off)
      - 0
      - 0
-     - 111,208 base
-     - 61.7%
+     - 111,208 base, 111,592 flight
+     - 61.7%, 62.0%

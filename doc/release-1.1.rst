@@ -1,0 +1,85 @@
+BATROUN-DAU release 1.1
+=======================
+
+Status: candidate. Both revisions are signed off by run r18; the release sign-offs (``signoff run --release``) of run r18 are open, so release 1.0 stays the last release.
+
+Release 1.1 hands off BATROUN-DAU, the die occupancy predictor and dispatch admission unit, in IHP SG13G2 at 133.3 MHz, as two revisions of one block: the industrial (base) revision and the flight revision, which is the base's routed database after the flight hold and transition ECO. It replaces release 1.0, whose refill choice let a late command queued behind its die's refill wait while commands that meet their target on other dies were admitted.
+
+What the release is
+-------------------
+
+- Candidate commit: this note's commit, the commit that adds this note. Its RTL equals commit 185a61f's, and its flow, constraints and sign-off configurations equal that commit's plus the committed views of run r18 (92b709a for the base, a7d8b99 for the flight revision); the later commits change the bench, documents, records and make targets that no layout stage reads.
+- Run: r18, ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f, 4 hours 27 minutes on 8 threads. It built both revisions from the RTL and gave SIGNOFF PASS for the base (r18_base, 29 checks) and the flight revision (r18_flight, 30 checks). Each revision's views were committed before its sign-off read them, since the committed views of release 1.0 were those of the previous RTL.
+- Release sign-offs: ``signoff run --release`` of both configurations on run r18's build at commit 19fb81f: the base configuration's release sign-off at 19fb81f was still running when this was written, and the flight configuration's has not been run, since the release sign-off compares figures with runs/signoff.csv, which holds run r18's flight figures only from this run's end; both are open. ``signoff/pending`` is empty.
+- Deliverables: for each revision, GDS, DEF, final database, gate netlists with and without physical cells, SPEF at max, min and nominal RC, the self-contained SDC of both modes, the abstract LEF and Liberty timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The small views are committed under ``views/``; the hand-off note lists every deliverable with its sha256.
+
+What changed
+------------
+
+- The refill choice (specification, Per-die lists): list heads are ordered in batches of a 3-bit count, the oldest batch first and the lower die within a batch, a head that waits for a free entry keeps its place, and a die whose refill is in flight and that will want again holds its place. A command takes part in the selection within 18 x N_DIES cycles of being ready (interface note, Ordering rules).
+- The bench's ``late_refill`` run and its held-command check, with ``make refill-broken`` in CI.
+- The interface note and specification: nine statements made true to the RTL where the ports are verified.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Flight
+   * - Setup, slow_1p08V_125C, max RC
+     - +0.280 ns
+     - +0.335 ns
+   * - Hold, fast_1p32V_m40C, min RC
+     - +0.028 ns at 40 ps
+     - +0.017 ns at 60 ps
+   * - Worst transition
+     - 0.469 ns (limit 1.0 ns)
+     - under 0.6 ns (electrical check)
+   * - Cells, utilisation
+     - 111,208, 61.7%
+     - 111,592, 62.0%
+   * - Power at the bench workload, typ_1p20V_25C
+     - 96.63 mW
+     - 96.78 mW
+   * - Static drop
+     - 0.045% (VDD)
+     - 0.046% (0.56 mV, VDD)
+   * - Scan chains
+     - 7 of 1,301 to 1,302 flops on clk_core, 1 of 1,174 on clk_host (9.8%)
+     - the base's
+   * - ECO
+     -
+     - the ECO's four passes added 384 cells and resized 917 of 111,215 base instances (1.17%), none removed, 299 moved, the farthest 17.22 um, no macro moved, hold buffers 0.78% of the cell area
+
+Closed
+------
+
+- Every row of the specification's review table is met on run r18's figures but Size, a listed miss; every design-review case is answered there.
+- The late command behind its die's refill: H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die, at 24 dies (and at 48 dies in a bench build with N_DIES = 48, outside sign-off); the held-command check judged 32 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (the round-robin RTL: 644 pairs, worst 29 cycles, and 59 failed checks); it fails on the broken copy of make refill-broken (H2 held 476 cycles).
+- Both revisions rebuilt from a clean checkout by one command to SIGNOFF PASS.
+- Hand-off views of both revisions, held equal to the committed ones by sign-off; the timing models agree with flat timing (``make model-check``).
+- The kit's extra DRC rules (the base half of ``make drc-extra``) pass on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``); they were not run on run r18's flight GDS, and the density rules are not checked by either.
+- CI (``bash .ci/run``) passes from a clean clone with an empty HOME: 9 passed, 0 failed at 173835a (THREADS=3, 35 minutes); the later commits add views, records and documents.
+
+Open and listed
+---------------
+
+- Size: 111,208 cells against the first estimate of about 31,000 at N_DIES = 24, the lowest value allowed; sign-off's size check passes on the logic cells (90,690, at most 93,000).
+- The refill order is exact only while fewer than eight batches of list heads wait; later heads share the newest batch and go in die order. A wanting die is passed over by each other die at most three times, so the bound is 18 x N_DIES cycles, not the N_DIES + 3 slots of an exact order; an exact order (run r17's age matrix) needs 276 flops at 24 dies and takes clk_core's scan chains past the 10% of the requirements.
+- Mutant 25 (die 18's rank-1 compare in the refill order with bit 1 stuck at 0) survives the bench: it moves one die from the fourth to the second batch, which no run reaches with an observable change of order.
+- The tree builder puts ``sg13g2_buf_16`` under the clock gates, and the densest placement windows hold them.
+- Launch flops that drive the same SRAM pin of two macros stand between them, up to 540.7 um from the farther pin; the paths meet timing.
+- The SRAM pins cannot lie on the 0.48 um Metal2 columns (their 5 nm grid); they are reached on track through Metal3, with no DRT-1010 message.
+- The abstract LEF carries no antenna areas on its pins; the chip checks nets into the block on the merged GDS.
+- The hand-off note's size by unit places synthesis's unnamed gates in units by a rule of the project's own, so unit counts are approximate; the totals equal sign-off's.
+
+Not run
+-------
+
+- LVS inside the kit's SRAM macros (black boxes to sign-off's LVS).
+- Gate-level simulation with back-annotated delays; the gate-level bench runs without delays.
+- The deck's density rules, on either revision.
+- The stricter antenna deck of the kit's notes on the merged chip GDS (a chip-level check).
