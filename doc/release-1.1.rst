@@ -8,7 +8,7 @@ Release 1.1 hands off BATROUN-DAU, the die occupancy predictor and dispatch admi
 What the release is
 -------------------
 
-- Candidate commit: this note's commit, the commit that adds this note. Its RTL equals commit 185a61f's, and its flow, constraints and sign-off configurations equal that commit's plus the committed views of run r18 (92b709a for the base, a7d8b99 for the flight revision); the later commits change the bench, documents, records and make targets that no layout stage reads.
+- Candidate commit: 3377496, the commit that adds this note. Its RTL equals commit 185a61f's, and its flow, constraints and sign-off configurations equal that commit's plus the committed views of run r18 (92b709a for the base, a7d8b99 for the flight revision); the later commits change the bench, documents, records and make targets that no layout stage reads.
 - Run: r18, ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f, 4 hours 27 minutes on 8 threads. It built both revisions from the RTL and gave SIGNOFF PASS for the base (r18_base, 29 checks) and the flight revision (r18_flight, 30 checks). Each revision's views were committed before its sign-off read them, since the committed views of release 1.0 were those of the previous RTL.
 - Release sign-offs: ``signoff run --release`` of both configurations on run r18's build at commit 19fb81f: the base configuration's release sign-off at 19fb81f was still running when this was written, and the flight configuration's has not been run, since the release sign-off compares figures with runs/signoff.csv, which holds run r18's flight figures only from this run's end; both are open. ``signoff/pending`` is empty.
 - Deliverables: for each revision, GDS, DEF, final database, gate netlists with and without physical cells, SPEF at max, min and nominal RC, the self-contained SDC of both modes, the abstract LEF and Liberty timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The small views are committed under ``views/``; the hand-off note lists every deliverable with its sha256.
