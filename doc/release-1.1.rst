@@ -1,7 +1,7 @@
 BATROUN-DAU release 1.1
 =======================
 
-Status: candidate. Both revisions are signed off by run r18; the release sign-offs (``signoff run --release``) of run r18 are open, so release 1.0 stays the last release.
+Status: candidate. Both revisions are signed off by run r18; the release sign-offs (``signoff run --release``) of run r18 are open, so release 1.0 stays the last release. The base's at 19fb81f passed 30 checks and failed record alone: its bench, with the later ``late_refill`` cases, gives ``late_held_worst`` 8 and ``late_held_pairs`` 32 where run r18's bench of 185a61f recorded 10 and 42 (``runs/r18/release_base_19fb81f_summary.txt``). The record must be renewed with the current bench in a run of its own, and both release sign-offs run again.
 
 Release 1.1 hands off BATROUN-DAU, the die occupancy predictor and dispatch admission unit, in IHP SG13G2 at 133.3 MHz, as two revisions of one block: the industrial (base) revision and the flight revision, which is the base's routed database after the flight hold and transition ECO. It replaces release 1.0, whose refill choice let a late command queued behind its die's refill wait while commands that meet their target on other dies were admitted.
 

@@ -8,7 +8,7 @@ The routed base design of run r18: bank B (HT2, HT3) on the north edge, the next
 
 ## State
 
-**Release 1.1, candidate** (commit 3377496; note `doc/release-1.1.rst`, hand-off note `doc/handoff.rst`): both revisions of the batch-order RTL are signed off by run r18; the release sign-offs are open, so this is not yet a release. Every figure below is from run r18 unless a row names another run. Release 1.0 (6a78f41, run r16) held the round-robin refill choice that release 1.1 replaces.
+**Release 1.1, candidate** (commit 3377496; note `doc/release-1.1.rst`, hand-off note `doc/handoff.rst`): both revisions of the batch-order RTL are signed off by run r18; the release sign-offs are open, so this is not yet a release: the base's at 19fb81f gave 30 checks passed and failed record alone, since its bench (with the later late_refill cases) gives late_held_worst 8 and late_held_pairs 32 where run r18's bench of 185a61f recorded 10 and 42 (``runs/r18/release_base_19fb81f_summary.txt``); the record needs renewing with the current bench in a run of its own before both release sign-offs run again. Every figure below is from run r18 unless a row names another run. Release 1.0 (6a78f41, run r16) held the round-robin refill choice that release 1.1 replaces.
 
 **Run r18** is `make signoff THREADS=8 RECORD=--record` from a clean checkout of commit 185a61f (`build/` a link to a fresh folder under /var/cache), which built both revisions from the RTL and signed each off, and renewed `runs/signoff.csv`. Each revision's views were committed (92b709a, a7d8b99) before its sign-off read them.
 
