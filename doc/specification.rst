@@ -410,7 +410,7 @@ Power grid
 
 Metal5 stripes that lie over the rails stop pdngen with PDN-0179, since they block the rails' via stacks to TopMetal1, so the stripes sit between the rails. The rails take their current at every TopMetal1 stripe. The floorplan check holds the grid to Metal5 stripes of each supply over the standard cells at most 60 um apart.
 
-The static drop limit is 3% per rail. Sign-off's IR check in run r16_base measured a worst drop of 0.81 mV (0.067% of 1.2 V) on VSS and 0.60 mV (0.050%) on VDD, both at a clock buffer beside NP0's south-west corner (330.96, 1152 um).
+The static drop limit is 3% per rail. Sign-off's IR check in run r18_base measured a worst drop of 0.54 mV (0.045% of 1.2 V) on VDD, at a clock buffer at (1972.08, 1122.15 um), and 0.45 mV (0.038%) on VSS.
 
 Clocking
 --------
