@@ -37,7 +37,6 @@
     cls = int'(word[33:32]);
     measured = int'(word[31:8]);
     last_cpl_edge = cc;
-    held_completion(die, cc);
     if (die < n_dies && flight_count[die] > 0) begin
       id = flight_id[die][flight_head[die]];
       flight_head[die] = (flight_head[die] + 1) % FLIGHT_DEPTH;

@@ -8,8 +8,9 @@
   // one, the die wants within 2 cycles of the stamp or the admission ahead, the loaded command
   // takes part 8 cycles after the start, and the slot edge follows within 2 cycles.
   // A late command L is ready from the latest of: the cycle the block took it (its stamp), the
-  // admission of the command ahead of it on its die, the last completion of its die plus the
-  // correction's 6 cycles, and the cycle it became late. If a command M accepted after L, of
+  // admission of the command ahead of it on its die, when that admission brought its die to the
+  // in-flight limit, the completion that brought it below plus the correction's 6 cycles, and the
+  // cycle it became late. A completion of a die below its limit does not move L's ready cycle. If a command M accepted after L, of
   // another die and not late, is admitted more than the bound after L became ready, the check fails.
   // Only admissions whose edge is exact count (dsp_ready high since before the admission), and
   // only commands of one time generation and epoch, L with a target far below the epoch.
@@ -18,11 +19,10 @@
 
   longint rec_seq [RECORDS];                     // acceptance order of commands
   longint rec_prev_admit [RECORDS];              // admission of the command ahead on its die
-  longint rec_room [RECORDS];                    // last completion edge of its die + 6
+  longint rec_room [RECORDS];                    // completion edge that brought its die below the limit + 6
   bit rec_exact [RECORDS];                       // the admission edge is exact
   longint accept_seq;
   longint die_last_admit [MAX_DIES];
-  longint die_last_cpl [MAX_DIES];
   int held_ring [HELD_RING];
   longint held_count;
   longint dsp_low_last;                          // last edge with dsp_ready low
@@ -41,7 +41,6 @@
     held_pairs = 0;
     for (int die = 0; die < MAX_DIES; die++) begin
       die_last_admit[die] = -1000;
-      die_last_cpl[die] = -1000;
     end
   endfunction
 
@@ -51,11 +50,31 @@
     accept_seq++;
   endfunction
 
-  // At a completion's handshake edge
-  function automatic void held_completion(int die, longint at_edge);
-    if (die < MAX_DIES) begin
-      die_last_cpl[die] = at_edge;
+  // Ready cycle that the in-flight limit sets for the next command of a die whose command ahead
+  // was admitted at prev_admit: none when the die stayed below the limit after that admission,
+  // else the completion edge that brought its commands in flight below the limit, plus 6. The
+  // die's earlier commands are those in flight now and those whose completions came after
+  // prev_admit (at most the limit, within the ring of the last 4 completion edges).
+  function automatic longint held_room(int die, longint prev_admit);
+    longint after [$];
+    int in_flight_then;
+    int index;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (cpl_edge[die][slot] > prev_admit) begin
+        after.push_back(cpl_edge[die][slot]);
+      end
     end
+    after.sort();
+    in_flight_then = flight_count[die] + after.size();
+    if (in_flight_then < inflight_limit) begin
+      return -1000;
+    end
+    index = in_flight_then - inflight_limit;
+    if (index >= after.size()) begin
+      // Admitted with its die at the limit: the in-flight check of the monitor reports it.
+      return -1000;
+    end
+    return after[index] + 6;
   endfunction
 
   // Cycle range of a record's stamp, from the time model of its generation.
@@ -74,7 +93,7 @@
     int bound;
     rec_prev_admit[id] = die_last_admit[die];
     die_last_admit[die] = rec_admit[id];
-    rec_room[id] = die_last_cpl[die] + 6;
+    rec_room[id] = held_room(die, rec_prev_admit[id]);
     rec_exact[id] = dsp_low_last < appear - L_DISPATCH - 2 * DSP_DEPTH;
     held_ring[int'(held_count % HELD_RING)] = id;
     held_count++;
