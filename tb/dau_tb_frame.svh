@@ -89,6 +89,7 @@
   `include "dau_tb_priority.svh"
   `include "dau_tb_ages.svh"
   `include "dau_tb_refill.svh"
+  `include "dau_tb_order_refill.svh"
 
   // CLOCKS
   initial begin
