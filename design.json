@@ -65,7 +65,8 @@
       "+test=reset",
       "+test=priority",
       "+test=ages",
-      "+test=late_refill"
+      "+test=late_refill",
+      "+test=refill_order"
     ]
   },
   "spec": "doc/specification.rst",
