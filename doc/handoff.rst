@@ -1,7 +1,7 @@
 BATROUN-DAU hand-off
 ====================
 
-This note is for the engineer who integrates BATROUN-DAU into a chip. It lists what is delivered for the industrial (base) and flight revisions, how to rebuild it, and what the chip must provide. The behaviour at the ports is in the interface note; the design and the flow are in the specification. Figures come from release run r18 (``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f) unless a row names another run. The tables under "Figures of the release run" are generated from that run's build by ``make handoff-tables`` (``flow/report/handoff_tables.py``).
+This note is for the engineer who integrates BATROUN-DAU into a chip. It lists what is delivered for the industrial (base) and flight revisions, how to rebuild it, and what the chip must provide. The behaviour at the ports is in the interface note; the design and the flow are in the specification. Figures come from run r18 (``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f) unless a row names another run. The tables under "Figures of the release run" are generated from that run's build by ``make handoff-tables`` (``flow/report/handoff_tables.py``).
 
 Deliverables
 ------------

@@ -300,7 +300,7 @@ These are the outcomes where requests meet on one resource.
 
 - Two commands for one die are never reordered by the block relative to each other: a die's commands are dispatched in arrival order.
 - Commands for different dies are dispatched by priority: first every command already past its target (now > stamp + target), most late first, every command held 2^23 cycles or more, and every command held 2^22 cycles or more whose hold spans two multiples of 2^22 of NOW, counting as most late, and equal among themselves; then the least slack among commands that will meet their target; then the least slack of the rest. Equal priority goes to the lower die number. The priority is computed on predictions (see the specification), from the state 3 clk_core cycles before the admission edge, so a test of order must separate the commands' priorities by more than 3 cycles: commands whose slack or lateness lie within 3 cycles of each other, or that change category within those 3 cycles, may be admitted in either order.
-- The priority ranks the commands that the block has loaded for the selection, at most two per die. A command behind them is loaded by its die's refill (see the specification, Per-die lists), in the order in which commands reached the heads of their dies' queues, the lower die first among heads of one edge; while heads of eight or more edges wait, the later ones share one place in that order. A command is ready from the latest of its acceptance by the block (the cycle of its stamp), the admission of the command ahead of it on its die, and, when its die is at the in-flight limit, 6 cycles after the completion that brings it below; within 18 × N_DIES clk_core cycles of being ready (432 cycles at N_DIES = 24) it takes part in the selection. A late command can wait that long behind commands that meet their target; once it takes part, it goes ahead of them.
+- The priority ranks the commands that the block has loaded for the selection, at most two per die. A command behind them is loaded by its die's refill (see the specification, Per-die lists), in the order in which commands reached the heads of their dies' queues, the lower die first among heads that share a place in that order. Heads share a place when they reached the heads at one edge; when heads of eight or more edges wait, the later ones may; and when every head of the earliest place waits, for a free entry or behind its die's refill in flight, those heads may share a place with the heads of the next place. A waiting head so keeps its place ahead of the heads of later places. A command is ready from the latest of its acceptance by the block (the cycle of its stamp), the admission of the command ahead of it on its die, and, when its die is at the in-flight limit, 6 cycles after the completion that brings it below; within 18 × N_DIES clk_core cycles of being ready (432 cycles at N_DIES = 24) it takes part in the selection. A late command can wait that long behind commands that meet their target; once it takes part, it goes ahead of them.
 - A configuration write to a target applies to commands accepted after it; a command's deadline is fixed at its acceptance.
 - A completion's correction reaches the selection within 6 cycles: a command that the correction makes eligible is admitted at most 6 cycles after the completion's handshake edge, and its descriptor appears on ``dsp_data`` 4 cycles after admission when the dispatch queue is empty.
 - The in-flight limit is 2 per die: a die with 2 commands admitted and not completed is not admitted until a completion arrives.

@@ -1,7 +1,7 @@
 BATROUN-DAU release 1.1
 =======================
 
-Status: candidate. Both revisions are signed off by run r18; the release sign-offs (``signoff run --release``) of run r18 are open, so release 1.0 stays the last release. The base's at 19fb81f passed 30 checks and failed record alone: its bench, with the later ``late_refill`` cases, gives ``late_held_worst`` 8 and ``late_held_pairs`` 32 where run r18's bench of 185a61f recorded 10 and 42 (``runs/r18/release_base_19fb81f_summary.txt``). The record must be renewed with the current bench in a run of its own, and both release sign-offs run again.
+Status: candidate. Both revisions are signed off by run r18. No release sign-off (``signoff run --release``) of run r18 has passed, so release 1.0 stays the last release: the base's at 19fb81f passed 30 checks and failed record alone (``runs/r18/release_base_19fb81f_summary.txt``), and the flight's has not run. The record is renewed from the current bench by sign-off runs of run r18's build with ``--record``: r18_record_base at 7d885ee, SIGNOFF PASS, 29 checks (``runs/r18/record_base_7d885ee_summary.txt``); the flight's record run is open.
 
 Release 1.1 hands off BATROUN-DAU, the die occupancy predictor and dispatch admission unit, in IHP SG13G2 at 133.3 MHz, as two revisions of one block: the industrial (base) revision and the flight revision, which is the base's routed database after the flight hold and transition ECO. It replaces release 1.0, whose refill choice let a late command queued behind its die's refill wait while commands that meet their target on other dies were admitted.
 
@@ -10,7 +10,7 @@ What the release is
 
 - Candidate commit: 3377496, the commit that adds this note. Its RTL equals commit 185a61f's, and its flow, constraints and sign-off configurations equal that commit's plus the committed views of run r18 (92b709a for the base, a7d8b99 for the flight revision); the later commits change the bench, documents, records and make targets that no layout stage reads.
 - Run: r18, ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f, 4 hours 27 minutes on 8 threads. It built both revisions from the RTL and gave SIGNOFF PASS for the base (r18_base, 29 checks) and the flight revision (r18_flight, 30 checks). Each revision's views were committed before its sign-off read them, since the committed views of release 1.0 were those of the previous RTL.
-- Release sign-offs: ``signoff run --release`` of both configurations on run r18's build at commit 19fb81f: the base configuration's release sign-off at 19fb81f was still running when this was written, and the flight configuration's has not been run, since the release sign-off compares figures with runs/signoff.csv, which holds run r18's flight figures only from this run's end; both are open. ``signoff/pending`` is empty.
+- Release sign-offs: ``signoff run --release`` of both configurations on run r18's build; their state is under Status. ``signoff/pending`` is empty.
 - Deliverables: for each revision, GDS, DEF, final database, gate netlists with and without physical cells, SPEF at max, min and nominal RC, the self-contained SDC of both modes, the abstract LEF and Liberty timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The small views are committed under ``views/``; the hand-off note lists every deliverable with its sha256.
 
 What changed
@@ -58,7 +58,7 @@ Closed
 ------
 
 - Every row of the specification's review table is met on run r18's figures but Size, a listed miss; every design-review case is answered there.
-- The late command behind its die's refill: H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die, at 24 dies (and at 48 dies in a bench build with N_DIES = 48, outside sign-off); the held-command check judged 32 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (the round-robin RTL: 644 pairs, worst 29 cycles, and 59 failed checks); it fails on the broken copy of make refill-broken (H2 held 476 cycles).
+- The late command behind its die's refill: H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die, at 24 dies (and at 48 dies in a bench build with N_DIES = 48, outside sign-off); the held-command check judged 33 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (run r18_record_base); it fails on the broken copy of make refill-broken (die 0's late command held 471 cycles).
 - Both revisions rebuilt from a clean checkout by one command to SIGNOFF PASS.
 - Hand-off views of both revisions, held equal to the committed ones by sign-off; the timing models agree with flat timing (``make model-check``).
 - The kit's extra DRC rules (the base half of ``make drc-extra``) pass on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``); they were not run on run r18's flight GDS, and the density rules are not checked by either.
@@ -68,7 +68,7 @@ Open and listed
 ---------------
 
 - Size: 111,208 cells against the first estimate of about 31,000 at N_DIES = 24, the lowest value allowed; sign-off's size check passes on the logic cells (90,690, at most 93,000).
-- The refill order is exact only while fewer than eight batches of list heads wait; later heads share the newest batch and go in die order. A wanting die is passed over by each other die at most three times, so the bound is 18 x N_DIES cycles, not the N_DIES + 3 slots of an exact order; an exact order (run r17's age matrix) needs 276 flops at 24 dies and takes clk_core's scan chains past the 10% of the requirements.
+- The refill order is exact only while fewer than eight batches of list heads wait and no head that waits for a free entry is passed by the oldest batch; later heads share the newest batch, heads that wait for a free entry join the next batch, and each shared batch goes in die order. A wanting die is passed over by each other die at most three times, so the bound is 18 x N_DIES cycles, not the N_DIES + 3 slots of an exact order; an exact order (run r17's age matrix) needs 276 flops at 24 dies and takes clk_core's scan chains past the specification's 10%.
 - Mutant 25 (die 18's rank-1 compare in the refill order with bit 1 stuck at 0) survives the bench: it moves one die from the fourth to the second batch, which no run reaches with an observable change of order.
 - The tree builder puts ``sg13g2_buf_16`` under the clock gates, and the densest placement windows hold them.
 - Launch flops that drive the same SRAM pin of two macros stand between them, up to 540.7 um from the farther pin; the paths meet timing.

@@ -610,9 +610,9 @@ The table holds every requirement that can be checked, every risk that the requi
      - Bench run ``workload`` (``correction_cycles``), sign-off check ``bench``, run r18_base
      - met, 5 cycles against the limit of 6
    * - Refill order
-     - Any command already past its target goes ahead of all others; a command waiting behind its die's refill is loaded before commands whose list heads came later, and takes part in the selection within 18 x N_DIES cycles of being ready.
-     - Bench run ``late_refill`` and the held-command check in every bench run, sign-off check ``bench``, run r18_base and r18_release_base; ``make refill-broken`` (CI)
-     - met, H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die (the round-robin RTL: 24 to 38 cycles with up to 17 between); the late commands behind a backlog leave in acceptance order; the held-command check judged 32 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (the round-robin RTL: 644 pairs, worst 29 cycles, and 59 failed checks); it fails on the broken copy of make refill-broken (H2 held 476 cycles)
+     - Any command already past its target goes ahead of all others; a command behind its die's refill is loaded in the order in which commands reached the heads of their dies' queues, with the shared places that the interface note (Ordering rules) states, and takes part in the selection within 18 x N_DIES cycles of being ready.
+     - Bench run ``late_refill`` and the held-command check in every bench run, sign-off check ``bench``, run r18_base and r18_record_base; ``make refill-broken`` (CI)
+     - met, H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die; the late commands behind a backlog leave in acceptance order; the held-command check judged 33 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (run r18_record_base); it fails on the broken copy of make refill-broken (die 0's late command held 471 cycles)
    * - Busy-until update
      - The 24-bit compare-select and add completes in one cycle.
      - Bench run ``one_die``, placed timing of the predictor keys, run r4_place, and sign-off timing, run r18_base
@@ -691,8 +691,8 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in both; the drc check with the kit's extra rules passes on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``) and was not run on the flight GDS of run r18; the density rules are not checked by either
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r18 (run r18_base, run r18_flight); ``signoff run --release`` on both, r18_release_base and r18_release_flight
-     - met, SIGNOFF PASS for both revisions from one command on a clean checkout of 185a61f (run r18: r18_base 29 checks, r18_flight 30); the release sign-offs of run r18 are open (the base's was still running at this commit, the flight's not run)
+     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r18 (run r18_base, run r18_flight)
+     - met, SIGNOFF PASS for both revisions from one command on a clean checkout of 185a61f (run r18: r18_base 29 checks, r18_flight 30)
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
      - Placed timing of the selection, run r4_place, and sign-off timing, run r18_base

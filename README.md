@@ -8,13 +8,12 @@ The routed base design of run r18: bank B (HT2, HT3) on the north edge, the next
 
 ## State
 
-**Release 1.1, candidate** (commit 3377496; note `doc/release-1.1.rst`, hand-off note `doc/handoff.rst`): both revisions of the batch-order RTL are signed off by run r18; the release sign-offs are open, so this is not yet a release: the base's at 19fb81f gave 30 checks passed and failed record alone, since its bench (with the later late_refill cases) gives late_held_worst 8 and late_held_pairs 32 where run r18's bench of 185a61f recorded 10 and 42 (``runs/r18/release_base_19fb81f_summary.txt``); the record needs renewing with the current bench in a run of its own before both release sign-offs run again. Every figure below is from run r18 unless a row names another run. Release 1.0 (6a78f41, run r16) held the round-robin refill choice that release 1.1 replaces.
+**Release 1.1, candidate** (commit 3377496; note `doc/release-1.1.rst`, hand-off note `doc/handoff.rst`): both revisions of the batch-order RTL are signed off by run r18. No release sign-off of run r18 has passed, so this is not yet a release: the base's (`signoff run --release` at 19fb81f) passed 30 checks and failed record alone (`runs/r18/release_base_19fb81f_summary.txt`), and the flight's has not run. The record (`runs/signoff.csv`) is renewed from the current bench by sign-off runs of run r18's build with `--record`: r18_record_base at 7d885ee, SIGNOFF PASS, 29 checks (`runs/r18/record_base_7d885ee_summary.txt`); the flight's record run is open. Every figure below is from run r18 unless a row names another run. Release 1.0 (6a78f41, run r16) held the round-robin refill choice that release 1.1 replaces.
 
 **Run r18** is `make signoff THREADS=8 RECORD=--record` from a clean checkout of commit 185a61f (`build/` a link to a fresh folder under /var/cache), which built both revisions from the RTL and signed each off, and renewed `runs/signoff.csv`. Each revision's views were committed (92b709a, a7d8b99) before its sign-off read them.
 
 - Base (industrial) revision, r18_base: **SIGNOFF PASS**, 29 checks (`runs/r18/signoff_base_summary.txt`). Setup +0.280 ns at slow_1p08V_125C with max RC, hold +0.028 ns at fast_1p32V_m40C with min RC and 40 ps, every RTL compare point proved, 111,208 cells, 61.7% utilisation, 96.6 mW at the bench workload, static drop 0.045%.
 - Flight revision, r18_flight: **SIGNOFF PASS**, 30 checks (`runs/r18/signoff_flight_summary.txt`). Hold with 60 ps of uncertainty +0.017 ns, setup +0.335 ns, no net over 0.6 ns; the ECO's four passes added 384 cells and resized 917 of 111,215 base instances (1.17%), none removed, 299 moved, the farthest 17.22 um, no macro moved, hold buffers 0.78% of the cell area.
-- Release sign-offs, `signoff run --release` of both configurations on run r18's build at 19fb81f: the base configuration's release sign-off at 19fb81f was still running when this was written, and the flight configuration's has not been run, since the release sign-off compares figures with runs/signoff.csv, which holds run r18's flight figures only from this run's end; both are open.
 - The kit's extra DRC rules (the base half of ``make drc-extra``) pass on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``); they were not run on run r18's flight GDS, and the density rules are not checked by either.
 
 Records: `runs/r18/record.rst`. Run r17 (`runs/r17/record.rst`) laid out an exact age order of list heads and was stopped: its 276 flops took clk_core's scan chains 12.0% past clk_host's.
@@ -24,7 +23,7 @@ Records: `runs/r18/record.rst`. Run r17 (`runs/r17/record.rst`) laid out an exac
 Closed:
 - Specification with its floorplan, power grid, clocking, closure and flight sections, and its review table on run r18's figures; the interface note, the design-review table, the hand-off note and the release note (doc/).
 - RTL of every unit at N_DIES = 24; every bench run passes (r18_base); coverage 100% of lines and 99.6% of branches with the upset bench; mutants 28 of 30 and 20 of 20 in control logic with the upset bench (run r18_base, bench of 185a61f); at 3bafad9, 29 of 30 with only mutant 25 left.
-- The refill order: H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die; the held-command check judged 32 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (the round-robin RTL: 644 pairs, worst 29 cycles, and 59 failed checks); it fails on the broken copy of make refill-broken (H2 held 476 cycles).
+- The refill order: H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die; the held-command check judged 33 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (run r18_record_base); it fails on the broken copy of make refill-broken (die 0's late command held 471 cycles).
 - Pins on the kit's tracks: all 323 port pins on a track of their layer, all 2,180 SRAM signal pins on a 0.42 um horizontal track, 0 DRT-1010 messages in every routed stage.
 - SRAM flops beside their pins; longest pin-to-capture-flop 56.4 um; the SRAM load stage finds no net to buffer (largest SRAM output net 20.8 fF against 64 fF).
 - Clock tree planned from its sinks: clk_core register skew 0.313 ns at slow_1p08V_125C, SRAM clock pins -0.068 to +0.069 ns from the register mean; every clock pin under 150 ps at typ_1p20V_25C (88.5 ps).
@@ -34,7 +33,7 @@ Closed:
 
 Open and listed (each with its cause in `doc/handoff.rst` and the release note):
 - Size: 111,208 cells at N_DIES = 24 (the lowest value allowed) against about 31,000 planned; sign-off's size check passes on the logic cells (90,690, at most 93,000).
-- The refill order is exact only while fewer than eight batches of list heads wait, and its bound is 18 x N_DIES cycles (432 at 24 dies); an exact order (run r17) breaks the scan chain target.
+- The refill order is exact only while fewer than eight batches of list heads wait and no head that waits for a free entry is passed by the oldest batch (such heads join the next batch and go in die order), and its bound is 18 x N_DIES cycles (432 at 24 dies); an exact order (run r17) breaks the scan chain target.
 - Mutant 25 (die 18's rank-1 compare in the refill order with bit 1 stuck at 0) survives the bench: it moves one die from the fourth to the second batch, which no run reaches with an observable change of order.
 - The tree builder puts ``sg13g2_buf_16`` under the clock gates, and the densest windows after the tree hold them.
 - Launch flops that drive the same pin of two macros stand between the two, up to 540.7 um from the farther pin.
