@@ -65,8 +65,7 @@
       "+test=reset",
       "+test=priority",
       "+test=ages",
-      "+test=late_refill",
-      "+test=refill_order"
+      "+test=late_refill"
     ]
   },
   "spec": "doc/specification.rst",

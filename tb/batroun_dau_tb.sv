@@ -29,7 +29,6 @@ module batroun_dau_tb;
       "priority":     run_priority();
       "ages":         run_ages();
       "late_refill":  run_late_refill();
-      "refill_order": run_refill_order();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,4 +1,4 @@
-// Run refill_order: list heads are loaded for the selection in the order of their renewal, batch by
+// Refill order cases (part of run late_refill): list heads are loaded for the selection in the order of their renewal, batch by
 // batch, so no command whose head came later is admitted ahead of a late command whose head came
 // earlier.
 
@@ -150,10 +150,11 @@
     drain();
   endtask
 
-  // The case runs once with each shift of every die number, so that every die plays each part.
-  task automatic run_refill_order();
+  // The case runs once with each shift of every die number, so that every die plays each part. It is
+  // part of the late_refill run, which the bench's run limit of sign-off allows.
+  task automatic refill_order_cases();
     int pairs;
-    watchdog_cycles = 200000;
+    watchdog_cycles = cc + 200000;
     chan_auto = 1'b1;
     chan_service_min = 1;
     chan_service_max = 1;

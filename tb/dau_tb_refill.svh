@@ -222,4 +222,7 @@
     end
     random_late_traffic(6000);
     held_report();
+    // The load order of list heads renewed in successive batches (tb/dau_tb_order_refill.svh). It
+    // runs after the figures above, which the sign-off record holds, and under the same checks.
+    refill_order_cases();
   endtask
