@@ -28,8 +28,8 @@ batroun_dau_flight,bench_admit_interval,2
 batroun_dau_flight,bench_correction_cycles,5
 batroun_dau_flight,bench_cpl_interval,2
 batroun_dau_flight,bench_cycles,12386
-batroun_dau_flight,bench_late_held_pairs,42
-batroun_dau_flight,bench_late_held_worst,10
+batroun_dau_flight,bench_late_held_pairs,33
+batroun_dau_flight,bench_late_held_worst,8
 batroun_dau_flight,bench_one_die_burst_interval,2
 batroun_dau_flight,bench_one_die_interval,6
 batroun_dau_flight,bench_saturated_end_ns,71861
