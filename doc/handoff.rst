@@ -161,7 +161,7 @@ Not run:
 
 - The kit's SRAM macros are black boxes to LVS (the kit ships their abstract and GDS, not a schematic to compare inside).
 - Gate-level simulation with SDF back-annotation: the gate-level bench runs on the final netlist without delays (sign-off's gatesim check).
-- The deck's density rules: neither sign-off's drc check nor the run with the kit's extra rules (``make drc-extra``, whose base half passes on run r18's base GDS; its flight half was not run on run r18) checks them; the chip's fill and density check covers the block.
+- The deck's density rules: neither sign-off's drc check nor the run with the kit's extra rules (``make drc-extra``, which passes on both GDS of run r18) checks them; the chip's fill and density check covers the block.
 
 Figures of the release run
 --------------------------

@@ -1,23 +1,23 @@
 BATROUN-DAU release 1.1
 =======================
 
-Status: candidate. Both revisions are signed off by run r18. No release sign-off (``signoff run --release``) of run r18 has passed, so release 1.0 stays the last release: the base's at 19fb81f passed 30 checks and failed record alone (``runs/r18/release_base_19fb81f_summary.txt``), and the flight's has not run. The record is renewed from the current bench by sign-off runs of run r18's build with ``--record``: r18_record_base at 7d885ee, SIGNOFF PASS, 29 checks (``runs/r18/record_base_7d885ee_summary.txt``); the flight's record run is open.
+Status: released. Both revisions are signed off by run r18 and by the release sign-offs of run r18's build at commit c144fe2 (``signoff run --release``): r18_release_base SIGNOFF PASS, 31 checks, and r18_release_flight SIGNOFF PASS, 32 checks (``runs/r18/release_base_summary.txt``, ``runs/r18/release_flight_summary.txt``). The record they compare with was renewed from the current bench by r18_record_base at 7d885ee and r18_record_flight at ee8cda7, both SIGNOFF PASS.
 
 Release 1.1 hands off BATROUN-DAU, the die occupancy predictor and dispatch admission unit, in IHP SG13G2 at 133.3 MHz, as two revisions of one block: the industrial (base) revision and the flight revision, which is the base's routed database after the flight hold and transition ECO. It replaces release 1.0, whose refill choice let a late command queued behind its die's refill wait while commands that meet their target on other dies were admitted.
 
 What the release is
 -------------------
 
-- Candidate commit: 3377496, the commit that adds this note. Its RTL equals commit 185a61f's, and its flow, constraints and sign-off configurations equal that commit's plus the committed views of run r18 (92b709a for the base, a7d8b99 for the flight revision); the later commits change the bench, documents, records and make targets that no layout stage reads.
+- Release commit: c144fe2. Its RTL equals commit 185a61f's, and its flow, constraints and sign-off configurations equal that commit's plus the committed views of run r18 (92b709a for the base, a7d8b99 for the flight revision). Its bench adds the held-command check's ready cycle (7d885ee) and the refill order cases in the late_refill run (4e7aa4d, c3353e0), and ``runs/signoff.csv`` holds the record runs' figures (ee8cda7, cb6a92e). The later commits change documents and records only.
 - Run: r18, ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f, 4 hours 27 minutes on 8 threads. It built both revisions from the RTL and gave SIGNOFF PASS for the base (r18_base, 29 checks) and the flight revision (r18_flight, 30 checks). Each revision's views were committed before its sign-off read them, since the committed views of release 1.0 were those of the previous RTL.
-- Release sign-offs: ``signoff run --release`` of both configurations on run r18's build; their state is under Status. ``signoff/pending`` is empty.
+- Release sign-offs: r18_release_base and r18_release_flight at c144fe2, under Status. ``signoff/pending`` is empty.
 - Deliverables: for each revision, GDS, DEF, final database, gate netlists with and without physical cells, SPEF at max, min and nominal RC, the self-contained SDC of both modes, the abstract LEF and Liberty timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The small views are committed under ``views/``; the hand-off note lists every deliverable with its sha256.
 
 What changed
 ------------
 
 - The refill choice (specification, Per-die lists): list heads are ordered in batches of a 3-bit count, the oldest batch first and the lower die within a batch, a head that waits for a free entry keeps its place, and a die whose refill is in flight and that will want again holds its place. A command takes part in the selection within 18 x N_DIES cycles of being ready (interface note, Ordering rules).
-- The bench's ``late_refill`` run and its held-command check, with ``make refill-broken`` in CI.
+- The bench's ``late_refill`` run, with the refill order cases of list heads in successive batches, and its held-command check, with ``make refill-broken`` in CI.
 - The interface note and specification: nine statements made true to the RTL where the ports are verified.
 
 Figures
@@ -58,18 +58,18 @@ Closed
 ------
 
 - Every row of the specification's review table is met on run r18's figures but Size, a listed miss; every design-review case is answered there.
+- Mutants: 30 of 30, and 19 of 20 in control logic, caught by the main bench alone in both release sign-offs; the control survivor, 109 (``copy1_ok`` stuck at 1), is caught by the upset bench (run r18_base). Coverage by the main bench alone: 99.7% of lines, 98.8% of branches.
 - The late command behind its die's refill: H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die, at 24 dies (and at 48 dies in a bench build with N_DIES = 48, outside sign-off); the held-command check judged 33 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (run r18_record_base); it fails on the broken copy of make refill-broken (die 0's late command held 471 cycles).
 - Both revisions rebuilt from a clean checkout by one command to SIGNOFF PASS.
 - Hand-off views of both revisions, held equal to the committed ones by sign-off; the timing models agree with flat timing (``make model-check``).
-- The kit's extra DRC rules (the base half of ``make drc-extra``) pass on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``); they were not run on run r18's flight GDS, and the density rules are not checked by either.
-- CI (``bash .ci/run``) passes from a clean clone with an empty HOME: 9 passed, 0 failed at 173835a (THREADS=3, 35 minutes); the later commits add views, records and documents.
+- The kit's extra DRC rules (``make drc-extra``) pass on the base GDS (110 minutes on 4 threads) and on the flight GDS (134 minutes on 4 threads) of run r18 (``runs/r18/drc_extra_base.txt``, ``runs/r18/drc_extra_flight.txt``); the density rules are not checked by either.
+- CI (``bash .ci/run``) passes from a clean clone with an empty HOME: 9 passed, 0 failed at 173835a (THREADS=3, 35 minutes). At ee8cda7, whose bench is the release's, 8 passed and signoff-sources failed, refusing an output folder that a stopped earlier CI process had written into; CI on the release bench is open.
 
 Open and listed
 ---------------
 
 - Size: 111,208 cells against the first estimate of about 31,000 at N_DIES = 24, the lowest value allowed; sign-off's size check passes on the logic cells (90,690, at most 93,000).
 - The refill order is exact only while fewer than eight batches of list heads wait and no head that waits for a free entry is passed by the oldest batch; later heads share the newest batch, heads that wait for a free entry join the next batch, and each shared batch goes in die order. A wanting die is passed over by each other die at most three times, so the bound is 18 x N_DIES cycles, not the N_DIES + 3 slots of an exact order; an exact order (run r17's age matrix) needs 276 flops at 24 dies and takes clk_core's scan chains past the specification's 10%.
-- Mutant 25 (die 18's rank-1 compare in the refill order with bit 1 stuck at 0) survives the bench: it moves one die from the fourth to the second batch, which no run reaches with an observable change of order.
 - The tree builder puts ``sg13g2_buf_16`` under the clock gates, and the densest placement windows hold them.
 - Launch flops that drive the same SRAM pin of two macros stand between them, up to 540.7 um from the farther pin; the paths meet timing.
 - The SRAM pins cannot lie on the 0.48 um Metal2 columns (their 5 nm grid); they are reached on track through Metal3, with no DRT-1010 message.

@@ -523,7 +523,7 @@ Its own check (``eco/flight/targets.py``) holds the result to fewer than 3% of t
 Review
 ------
 
-The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Its figures come from run r18: ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f, which builds both revisions and signs each off (r18_base and r18_flight, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV), and the release sign-offs ``signoff run --release`` of both configurations on that build, which are open at this commit (this note's commit). Bench figures are from sign-off's bench check in run r18_base, on the RTL of 185a61f. Rows that name run r4_place hold placed figures from that run (commit 433e19b, with placement parasitics and ideal clocks); the sign-off figures beside them are run r18's.
+The table holds every requirement that can be checked, every risk that the requirements name, and every design-review finding, each against the test or run that answers it. Its figures come from run r18: ``make signoff THREADS=8 RECORD=--record`` from a clean checkout of commit 185a61f, which builds both revisions and signs each off (r18_base and r18_flight, with extracted parasitics, max RC at slow_1p08V_125C, min RC at fast_1p32V_m40C and 5% OCV), and the release sign-offs ``signoff run --release`` of both configurations on that build at commit c144fe2 (r18_release_base, 31 checks, and r18_release_flight, 32 checks, both SIGNOFF PASS). Bench figures are from sign-off's bench check in run r18_base, on the RTL of 185a61f, unless a row names a release sign-off, whose bench adds the refill order cases. Rows that name run r4_place hold placed figures from that run (commit 433e19b, with placement parasitics and ideal clocks); the sign-off figures beside them are run r18's.
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +644,7 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Bench
      - The self-checking testbench passes on the RTL.
      - Sign-off check ``bench``, run r18_base
-     - met, every bench run passes on the RTL of 185a61f in run r18_base
+     - met, every bench run passes on the RTL of 185a61f in run r18_base, and with the later bench (refill order cases in late_refill) in r18_release_base and r18_release_flight
    * - Model
      - The reference model passes its unit tests.
      - ``python3 -m pytest model`` (CI)
@@ -656,11 +656,11 @@ The table holds every requirement that can be checked, every risk that the requi
    * - Coverage
      - The benches reach 90% of the RTL's lines and of its branches.
      - Sign-off check ``coverage``, run r18_base and the release sign-off r18_release_base
-     - met, 100% of lines and 99.6% of branches with the upset bench in run r18_base; 99.7% of lines and 98.8% of branches by the main bench alone in run r18_base, which is what counts at a release
+     - met, 100% of lines and 99.6% of branches with the upset bench in run r18_base; 99.7% of lines and 98.8% of branches by the main bench alone in r18_release_base, which is what counts at a release
    * - Mutants
      - The benches catch the drawn mutants over all modules and in control logic.
      - Sign-off check ``mutants``, run r18_base and the release sign-off r18_release_base
-     - met, 28 of 30 and 20 of 20 in control logic caught with the upset bench in run r18_base, on the bench of 185a61f (survivors 22 and 25, rank compares of the refill order); the later bench (late_refill round every die, late commands behind a backlog) leaves only mutant 25 (die 18's rank-1 compare with bit 1 stuck at 0) in a sources sign-off at 3bafad9: 29 of 30, and 19 of 20 in control logic by the main bench alone (95%, against the bar of 70%)
+     - met, 30 of 30 and 19 of 20 in control logic (95%, against the bar of 70%) caught by the main bench alone in r18_release_base and r18_release_flight, as a release counts them; the control survivor, 109 (``copy1_ok`` stuck at 1), is caught by the upset bench (20 of 20 in control logic with it in run r18_base)
    * - Gate-level bench
      - The bench passes on the synthesised and final netlists.
      - Sign-off check ``gatesim``, run r18_base and run r18_flight
@@ -688,11 +688,11 @@ The table holds every requirement that can be checked, every risk that the requi
    * - DRC and LVS
      - The GDS is clean in DRC and LVS with no waiver.
      - Sign-off checks ``drc`` and ``lvs``, run r18_base and run r18_flight; ``make drc-extra``, run r18
-     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in both; the drc check with the kit's extra rules passes on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``) and was not run on the flight GDS of run r18; the density rules are not checked by either
+     - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in both; the drc check with the kit's extra rules passes on the base and the flight GDS of run r18 (110 and 134 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``, ``runs/r18/drc_extra_flight.txt``); the density rules are not checked by either
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r18 (run r18_base, run r18_flight)
-     - met, SIGNOFF PASS for both revisions from one command on a clean checkout of 185a61f (run r18: r18_base 29 checks, r18_flight 30)
+     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r18 (run r18_base, run r18_flight); ``signoff run --release`` on both at c144fe2, r18_release_base and r18_release_flight
+     - met, SIGNOFF PASS for both revisions from one command on a clean checkout of 185a61f (run r18: r18_base 29 checks, r18_flight 30), and in both release sign-offs (31 and 32 checks)
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.
      - Placed timing of the selection, run r4_place, and sign-off timing, run r18_base

@@ -239,7 +239,7 @@ One row per run that decided something. Slack is at slow_1p08V_125C (setup) and 
      - 58.7% placed
    * - r18
      - 185a61f, clean clone, ``make signoff THREADS=8 RECORD=--record``; refill order in batches of a 3-bit count
-     - both revisions to GDS, views and sign-off (r18_base, r18_flight, recorded), SIGNOFF PASS for both (29 and 30 checks); 4 hours 27 minutes on 8 threads beside other runs
+     - both revisions to GDS, views and sign-off (r18_base, r18_flight, recorded), SIGNOFF PASS for both (29 and 30 checks); 4 hours 27 minutes on 8 threads beside other runs. Record renewed on this build (r18_record_base, r18_record_flight) and release sign-offs at c144fe2 (r18_release_base, r18_release_flight): SIGNOFF PASS for all four
      - +0.280 base, +0.335 flight (sign-off)
      - 0
      - +0.028 base at 40 ps, +0.017 flight at 60 ps (sign-off)

@@ -1,15 +1,19 @@
 r18: the batch-order refill RTL, both revisions from one command on a clean checkout
 ==================================================================================
 
-Run r18 is ``make signoff THREADS=8 RECORD=--record`` from a clean clone of commit 185a61f with ``build/`` a link to an empty folder under /var/cache, 4 hours 27 minutes on 8 threads. It built the base revision from the RTL to its views and signed it off (r18_base), ran the flight ECO's four passes on the base's final database, built the flight revision's views and signed it off (r18_flight), and renewed ``runs/signoff.csv``. The committed views of release 1.0 were those of the previous RTL, so each revision's views were copied from this build into the checkout before its sign-off read them and committed as the same files (92b709a base, a7d8b99 flight). The release sign-offs of both configurations (``signoff run --release``: r18_release_base, r18_release_flight) ran on this build at commit 19fb81f. The measurements that ``make signoff`` does not take (``make record-run RECORD_RUN=r18``) then ran on the same build.
+Run r18 is ``make signoff THREADS=8 RECORD=--record`` from a clean clone of commit 185a61f with ``build/`` a link to an empty folder under /var/cache, 4 hours 27 minutes on 8 threads. It built the base revision from the RTL to its views and signed it off (r18_base), ran the flight ECO's four passes on the base's final database, built the flight revision's views and signed it off (r18_flight), and renewed ``runs/signoff.csv``. The committed views of release 1.0 were those of the previous RTL, so each revision's views were copied from this build into the checkout before its sign-off read them and committed as the same files (92b709a base, a7d8b99 flight). Sign-off runs of this build later renewed the record from the current bench and gave the release sign-offs (Verdicts). The measurements that ``make signoff`` does not take (``make record-run RECORD_RUN=r18``) then ran on the same build.
 
 Verdicts
 --------
 
 - r18_base: SIGNOFF PASS, 29 checks passed (``signoff_base_summary.txt``).
 - r18_flight: SIGNOFF PASS, 30 checks passed (``signoff_flight_summary.txt``).
-- Release sign-offs: the base configuration's release sign-off at 19fb81f was still running when this was written, and the flight configuration's has not been run, since the release sign-off compares figures with runs/signoff.csv, which holds run r18's flight figures only from this run's end; both are open.
-- The kit's extra DRC rules (the base half of ``make drc-extra``) pass on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``); they were not run on run r18's flight GDS, and the density rules are not checked by either.
+- Release sign-off of the base at 19fb81f: 30 checks passed, record failed on the bench figures of the later late_refill cases (late_held_worst 8 and late_held_pairs 32 against 10 and 42 recorded by this run's bench of 185a61f) (``release_base_19fb81f_summary.txt``).
+- r18_record_base, ``signoff run --record`` of the base on this build at 7d885ee (the held-command check's ready cycle then taking a completion only at the in-flight limit): SIGNOFF PASS, 29 checks; late_held_worst 8, late_held_pairs 33 (``record_base_7d885ee_summary.txt``). A flight record run at cfb6ccd failed the design check alone (13 bench runs, at most 12), so the refill order cases moved into the late_refill run (c3353e0); an earlier flight record run at 7d885ee was stopped by the machine's memory limit.
+- r18_record_flight, ``signoff run --record`` of the flight revision at ee8cda7: SIGNOFF PASS, 30 checks (``record_flight_ee8cda7_summary.txt``).
+- Release sign-off of the base at ee8cda7: SIGNOFF PASS, 31 checks (``release_base_ee8cda7_summary.txt``).
+- r18_release_base and r18_release_flight, ``signoff run --release`` of both configurations at c144fe2: SIGNOFF PASS, 31 and 32 checks; mutants 30 of 30 and 19 of 20 in control logic by the main bench alone in each, survivor 109 (``copy1_ok`` stuck at 1, caught by the upset bench in r18_base); coverage by the main bench alone 99.7% of lines and 98.8% of branches (``release_base_summary.txt``, ``release_flight_summary.txt``).
+- The kit's extra DRC rules (``make drc-extra``) pass on the base GDS (110 minutes on 4 threads) and on the flight GDS (134 minutes on 4 threads) of run r18 (``drc_extra_base.txt``, ``drc_extra_flight.txt``); the density rules are not checked by either.
 
 Figures
 -------
@@ -66,4 +70,4 @@ The flight ECO
 Bench
 -----
 
-The bench of 185a61f passes every run in r18_base's bench check, with ``late_refill`` among them. At the release sign-off's commit the bench's ``late_refill`` run also moves the case round every die and adds late commands behind a backlog; the held-command check judged 32 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (the round-robin RTL: 644 pairs, worst 29 cycles, and 59 failed checks); it fails on the broken copy of make refill-broken (H2 held 476 cycles).
+The bench of 185a61f passes every run in r18_base's bench check, with ``late_refill`` among them. The round-robin RTL fails the late_refill run of 185a61f's bench (644 pairs judged, worst 29 cycles, 59 failed checks). The later bench moves the case round every die, adds late commands behind a backlog, takes a completion into a command's ready cycle only while its die is at the in-flight limit (7d885ee), and ends the run with refill order cases of list heads in successive batches (c3353e0), which catch mutant 25 (die 18's rank-1 compare with bit 1 stuck at 0). With it, the held-command check judged 33 pairs, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (r18_record_base, r18_release_base); make refill-broken fails with die 0's late command held 471 cycles.

@@ -8,13 +8,13 @@ The routed base design of run r18: bank B (HT2, HT3) on the north edge, the next
 
 ## State
 
-**Release 1.1, candidate** (commit 3377496; note `doc/release-1.1.rst`, hand-off note `doc/handoff.rst`): both revisions of the batch-order RTL are signed off by run r18. No release sign-off of run r18 has passed, so this is not yet a release: the base's (`signoff run --release` at 19fb81f) passed 30 checks and failed record alone (`runs/r18/release_base_19fb81f_summary.txt`), and the flight's has not run. The record (`runs/signoff.csv`) is renewed from the current bench by sign-off runs of run r18's build with `--record`: r18_record_base at 7d885ee, SIGNOFF PASS, 29 checks (`runs/r18/record_base_7d885ee_summary.txt`); the flight's record run is open. Every figure below is from run r18 unless a row names another run. Release 1.0 (6a78f41, run r16) held the round-robin refill choice that release 1.1 replaces.
+**Release 1.1** (release commit c144fe2; note `doc/release-1.1.rst`, hand-off note `doc/handoff.rst`): both revisions of the batch-order RTL, signed off by run r18 and by the release sign-offs of run r18's build at commit c144fe2 (`signoff run --release`): r18_release_base SIGNOFF PASS, 31 checks, and r18_release_flight SIGNOFF PASS, 32 checks (`runs/r18/release_base_summary.txt`, `runs/r18/release_flight_summary.txt`). They compare figures with the record (`runs/signoff.csv`) that sign-off runs of the same build with `--record` renewed from the current bench: r18_record_base at 7d885ee (SIGNOFF PASS, 29 checks) and r18_record_flight at ee8cda7 (SIGNOFF PASS, 30 checks). Every figure below is from run r18 unless a row names another run. Release 1.0 (6a78f41, run r16) held the round-robin refill choice that release 1.1 replaces.
 
 **Run r18** is `make signoff THREADS=8 RECORD=--record` from a clean checkout of commit 185a61f (`build/` a link to a fresh folder under /var/cache), which built both revisions from the RTL and signed each off, and renewed `runs/signoff.csv`. Each revision's views were committed (92b709a, a7d8b99) before its sign-off read them.
 
 - Base (industrial) revision, r18_base: **SIGNOFF PASS**, 29 checks (`runs/r18/signoff_base_summary.txt`). Setup +0.280 ns at slow_1p08V_125C with max RC, hold +0.028 ns at fast_1p32V_m40C with min RC and 40 ps, every RTL compare point proved, 111,208 cells, 61.7% utilisation, 96.6 mW at the bench workload, static drop 0.045%.
 - Flight revision, r18_flight: **SIGNOFF PASS**, 30 checks (`runs/r18/signoff_flight_summary.txt`). Hold with 60 ps of uncertainty +0.017 ns, setup +0.335 ns, no net over 0.6 ns; the ECO's four passes added 384 cells and resized 917 of 111,215 base instances (1.17%), none removed, 299 moved, the farthest 17.22 um, no macro moved, hold buffers 0.78% of the cell area.
-- The kit's extra DRC rules (the base half of ``make drc-extra``) pass on the base GDS of run r18 (110 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``); they were not run on run r18's flight GDS, and the density rules are not checked by either.
+- The kit's extra DRC rules (``make drc-extra``) pass on the base GDS (110 minutes on 4 threads) and on the flight GDS (134 minutes on 4 threads) of run r18 (``runs/r18/drc_extra_base.txt``, ``runs/r18/drc_extra_flight.txt``); the density rules are not checked by either.
 
 Records: `runs/r18/record.rst`. Run r17 (`runs/r17/record.rst`) laid out an exact age order of list heads and was stopped: its 276 flops took clk_core's scan chains 12.0% past clk_host's.
 
@@ -22,7 +22,7 @@ Records: `runs/r18/record.rst`. Run r17 (`runs/r17/record.rst`) laid out an exac
 
 Closed:
 - Specification with its floorplan, power grid, clocking, closure and flight sections, and its review table on run r18's figures; the interface note, the design-review table, the hand-off note and the release note (doc/).
-- RTL of every unit at N_DIES = 24; every bench run passes (r18_base); coverage 100% of lines and 99.6% of branches with the upset bench; mutants 28 of 30 and 20 of 20 in control logic with the upset bench (run r18_base, bench of 185a61f); at 3bafad9, 29 of 30 with only mutant 25 left.
+- RTL of every unit at N_DIES = 24; every bench run passes (r18_release_base); coverage by the main bench alone 99.7% of lines and 98.8% of branches, mutants 30 of 30 and 19 of 20 in control logic by the main bench alone, as a release counts them (r18_release_base); the control survivor, 109 (``copy1_ok`` stuck at 1), is caught by the upset bench (run r18_base: 20 of 20 with it).
 - The refill order: H2 admitted 6 cycles after H1 with no class 1 command between, with every die as H's die; the held-command check judged 33 pairs of a late command and a later command that meets its target in the late_refill run, the worst admitted 8 cycles after the late one was ready, against the bound of 432 cycles (run r18_record_base); it fails on the broken copy of make refill-broken (die 0's late command held 471 cycles).
 - Pins on the kit's tracks: all 323 port pins on a track of their layer, all 2,180 SRAM signal pins on a 0.42 um horizontal track, 0 DRT-1010 messages in every routed stage.
 - SRAM flops beside their pins; longest pin-to-capture-flop 56.4 um; the SRAM load stage finds no net to buffer (largest SRAM output net 20.8 fF against 64 fF).
@@ -34,7 +34,6 @@ Closed:
 Open and listed (each with its cause in `doc/handoff.rst` and the release note):
 - Size: 111,208 cells at N_DIES = 24 (the lowest value allowed) against about 31,000 planned; sign-off's size check passes on the logic cells (90,690, at most 93,000).
 - The refill order is exact only while fewer than eight batches of list heads wait and no head that waits for a free entry is passed by the oldest batch (such heads join the next batch and go in die order), and its bound is 18 x N_DIES cycles (432 at 24 dies); an exact order (run r17) breaks the scan chain target.
-- Mutant 25 (die 18's rank-1 compare in the refill order with bit 1 stuck at 0) survives the bench: it moves one die from the fourth to the second batch, which no run reaches with an observable change of order.
 - The tree builder puts ``sg13g2_buf_16`` under the clock gates, and the densest windows after the tree hold them.
 - Launch flops that drive the same pin of two macros stand between the two, up to 540.7 um from the farther pin.
 - The SRAM pins cannot lie on the 0.48 um Metal2 columns (5 nm grid, 0.51 um apart); they are reached on track through Metal3.
@@ -60,11 +59,11 @@ Open and listed (each with its cause in `doc/handoff.rst` and the release note):
 | global-route overflow | 0 | 0 (Metal2 57.9%, Metal3 58.0%, Metal4 26.2%, Metal5 29.5% used) | r18 |
 | power grid | Metal5 and TopMetal1 | Metal5 stripes over the core every 26.46 um, TopMetal1 every 60 um, nothing on TopMetal2 | r18_base |
 | static IR drop | at most 3% per rail | 0.045% (0.54 mV, VDD), 0.038% (0.45 mV, VSS) | r18_base |
-| DRC, LVS | clean | clean (kit deck without the extra rules); extra rules: no marker on the base GDS, not run on the flight GDS | r18_base, r18_flight |
+| DRC, LVS | clean | clean (kit deck without the extra rules); extra rules: no marker on either GDS | r18_base, r18_flight, r18 |
 | admissions | one every 2 cycles | 2.000 cycles | bench workload, r18_base |
 | completions | one every 2 cycles | 2.000 cycles | bench workload, r18_base |
 | correction to selection | at most 6 cycles | 5 cycles | bench workload, r18_base |
-| late command behind its die's refill | ahead of commands that meet their target | H2 6 cycles after H1, none between; held-command check: worst 8 cycles past ready against 432 | bench late_refill, r18_base |
+| late command behind its die's refill | ahead of commands that meet their target | H2 6 cycles after H1, none between; held-command check: worst 8 cycles past ready against 432 | bench late_refill, r18_release_base |
 | hold buffers after ECO | under 8% of cell area | 0.78% | r18 |
 | ECO size | under 3% of instances added or resized, no cell moved over 20 um | 1.17% (384 added, 917 resized of 111,215), farthest move 17.22 um, no macro moved | r18 |
 | placed cells | about 31,000 | 111,208 routed at 24 dies (111,592 in the flight revision) | r18_base, r18_flight |
@@ -88,7 +87,7 @@ The project needs OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KL
 
 ## Commands
 
-- `bash .ci/run` is the test command (passed at 173835a from a clean clone with an empty HOME and THREADS=3 in 35 minutes: 9 passed, 0 failed; the later commits add committed views, records and documents that CI does not read): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the upset bench and its broken copy, the broken refill order of `make refill-broken`, a read of the flight sign-off configuration, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
+- `bash .ci/run` is the test command (passed at 173835a from a clean clone with an empty HOME and THREADS=3 in 35 minutes: 9 passed, 0 failed; at ee8cda7, whose bench is the release's, 8 passed and signoff-sources failed, refusing an output folder that a stopped earlier CI process had written into; CI on the release bench is open): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the upset bench and its broken copy, the broken refill order of `make refill-broken`, a read of the flight sign-off configuration, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
 - `make signoff THREADS=8` rebuilds everything from a clean checkout and signs off both revisions (about four hours on 8 threads; runs r16 and r18). `make base-signoff` does the base alone in `build/flow`: synthesis, floorplan, placement, clock tree, routing, the repair on extracted parasitics, useful skew, the SRAM output load stage, final database, GDS and hand-off views, then the measurements of the final database, the gate-level checks, the timing-model check and the sign-off command. `make flight-signoff` then runs the flight ECO's four passes on the base's final database in `build/flow/flight`, its final database, GDS, views, measurements and gate-level checks, the ECO's own target check (with the broken copy that must fail), the timing-model check and the flight sign-off. `RECORD=--record` renews `runs/signoff.csv`. Each stage is redone only when the content of its inputs changes (`flow/stamp.py`).
 - `make record-run RECORD_RUN=rNN` after `make signoff` takes the global-route measurements, the congestion map and both layout pictures, and copies the short reports under `runs/rNN`; `make handoff-tables HANDOFF_RUN=rNN` writes the hand-off note's tables; `make drc-extra` runs the drc check with the kit's extra rules on both revisions' GDS.
 - `make place`, `make cts`, `make route`, `make eco`, `make skew`, `make loads`, `make final`, `make gds`, `make views`, `make flight` stop at a stage; `make measure MEASURE_STAGE=cts|grt|final` writes the own measurements; `make gate-checks` runs the scan flush and the four-state reset check, each with the broken copies that must fail; `make flight-targets` holds the flight ECO to its size, move and hold-buffer targets; `make model-check` compares the Liberty models with flat timing.
