@@ -70,6 +70,7 @@ Open and listed
 
 - Size: 111,208 cells against the first estimate of about 31,000 at N_DIES = 24, the lowest value allowed; sign-off's size check passes on the logic cells (90,690, at most 93,000).
 - The refill order is exact only while fewer than eight batches of list heads wait and no head that waits for a free entry is passed by the oldest batch; later heads share the newest batch, heads that wait for a free entry join the next batch, and each shared batch goes in die order. A wanting die is passed over by each other die at most three times, so the bound is 18 x N_DIES cycles, not the N_DIES + 3 slots of an exact order; an exact order (run r17's age matrix) needs 276 flops at 24 dies and takes clk_core's scan chains past the specification's 10%.
+- The refill order cases of the late_refill run catch a fault in the rank-1 compare of die 18 (mutant 25) and of die 19 (a copy of the mutant on die 19, run once); on most other dies these cases cannot show it, since the head one batch older than the faulty die's must lie on a higher die for the lower-die-first rule to expose it. The same fault on die 5 (run once) is caught by the run's late-behind-backlog cases instead; other dies were not tried. The cases rest on the backlog's refills renewing no head, with 7 slots of margin at a clk_core period of 7.5 ns.
 - The tree builder puts ``sg13g2_buf_16`` under the clock gates, and the densest placement windows hold them.
 - Launch flops that drive the same SRAM pin of two macros stand between them, up to 540.7 um from the farther pin; the paths meet timing.
 - The SRAM pins cannot lie on the 0.48 um Metal2 columns (their 5 nm grid); they are reached on track through Metal3, with no DRT-1010 message.

@@ -34,6 +34,7 @@ Closed:
 Open and listed (each with its cause in `doc/handoff.rst` and the release note):
 - Size: 111,208 cells at N_DIES = 24 (the lowest value allowed) against about 31,000 planned; sign-off's size check passes on the logic cells (90,690, at most 93,000).
 - The refill order is exact only while fewer than eight batches of list heads wait and no head that waits for a free entry is passed by the oldest batch (such heads join the next batch and go in die order), and its bound is 18 x N_DIES cycles (432 at 24 dies); an exact order (run r17) breaks the scan chain target.
+- The refill order cases of the late_refill run catch a fault in the rank-1 compare of die 18 (mutant 25) and of die 19 (a copy of the mutant on die 19, run once); on most other dies these cases cannot show it, since the head one batch older than the faulty die's must lie on a higher die for the lower-die-first rule to expose it. The same fault on die 5 (run once) is caught by the run's late-behind-backlog cases instead; other dies were not tried. The cases rest on the backlog's refills renewing no head, with 7 slots of margin at a clk_core period of 7.5 ns.
 - The tree builder puts ``sg13g2_buf_16`` under the clock gates, and the densest windows after the tree hold them.
 - Launch flops that drive the same pin of two macros stand between the two, up to 540.7 um from the farther pin.
 - The SRAM pins cannot lie on the 0.48 um Metal2 columns (5 nm grid, 0.51 um apart); they are reached on track through Metal3.
