@@ -1,7 +1,7 @@
 BATROUN-DAU release 1.1
 =======================
 
-Status: released. Both revisions are signed off by run r18 and by the release sign-offs of run r18's build at commit c144fe2 (``signoff run --release``): r18_release_base SIGNOFF PASS, 31 checks, and r18_release_flight SIGNOFF PASS, 32 checks (``runs/r18/release_base_summary.txt``, ``runs/r18/release_flight_summary.txt``). The record they compare with was renewed from the current bench by r18_record_base at 7d885ee and r18_record_flight at ee8cda7, both SIGNOFF PASS.
+Status: released. Both revisions are signed off by run r18 and by the release sign-offs of run r18's build at commit c144fe2 (``signoff run --release``): r18_release_base SIGNOFF PASS, 31 checks, and r18_release_flight SIGNOFF PASS, 32 checks (``runs/r18/release_base_summary.txt``, ``runs/r18/release_flight_summary.txt``), and the same again at a54034a, the commit that declares the release (``runs/r18/release_base_a54034a_summary.txt``, ``runs/r18/release_flight_a54034a_summary.txt``). The record they compare with was renewed from the current bench by r18_record_base at 7d885ee and r18_record_flight at ee8cda7, both SIGNOFF PASS.
 
 Release 1.1 hands off BATROUN-DAU, the die occupancy predictor and dispatch admission unit, in IHP SG13G2 at 133.3 MHz, as two revisions of one block: the industrial (base) revision and the flight revision, which is the base's routed database after the flight hold and transition ECO. It replaces release 1.0, whose refill choice let a late command queued behind its die's refill wait while commands that meet their target on other dies were admitted.
 
@@ -63,7 +63,7 @@ Closed
 - Both revisions rebuilt from a clean checkout by one command to SIGNOFF PASS.
 - Hand-off views of both revisions, held equal to the committed ones by sign-off; the timing models agree with flat timing (``make model-check``).
 - The kit's extra DRC rules (``make drc-extra``) pass on the base GDS (110 minutes on 4 threads) and on the flight GDS (134 minutes on 4 threads) of run r18 (``runs/r18/drc_extra_base.txt``, ``runs/r18/drc_extra_flight.txt``); the density rules are not checked by either.
-- CI (``bash .ci/run``) passes from a clean clone with an empty HOME: 9 passed, 0 failed at 173835a (THREADS=3, 35 minutes). At ee8cda7, whose bench is the release's, 8 passed and signoff-sources failed, refusing an output folder that a stopped earlier CI process had written into; CI on the release bench is open.
+- CI (``bash .ci/run``) passes from a clean clone with an empty HOME at a54034a, with the release's bench: 9 passed, 0 failed (THREADS=3, 45 minutes beside two sign-off runs).
 
 Open and listed
 ---------------

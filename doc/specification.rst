@@ -691,7 +691,7 @@ The table holds every requirement that can be checked, every risk that the requi
      - met, DRC clean with the kit deck (extra rules left out as at a release of this size) and LVS clean in both; the drc check with the kit's extra rules passes on the base and the flight GDS of run r18 (110 and 134 minutes on 4 threads, ``runs/r18/drc_extra_base.txt``, ``runs/r18/drc_extra_flight.txt``); the density rules are not checked by either
    * - Sign-off
      - Both revisions give SIGNOFF PASS at their own limits.
-     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r18 (run r18_base, run r18_flight); ``signoff run --release`` on both at c144fe2, r18_release_base and r18_release_flight
+     - ``make signoff THREADS=8 RECORD=--record`` from a clean checkout, run r18 (run r18_base, run r18_flight); ``signoff run --release`` on both at c144fe2 and at a54034a, r18_release_base and r18_release_flight
      - met, SIGNOFF PASS for both revisions from one command on a clean checkout of 185a61f (run r18: r18_base 29 checks, r18_flight 30), and in both release sign-offs (31 and 32 checks)
    * - Risk, selection
      - The selection tree gathers the slack values of a flop array spread across the block.

@@ -12,7 +12,7 @@ Verdicts
 - r18_record_base, ``signoff run --record`` of the base on this build at 7d885ee (the held-command check's ready cycle then taking a completion only at the in-flight limit): SIGNOFF PASS, 29 checks; late_held_worst 8, late_held_pairs 33 (``record_base_7d885ee_summary.txt``). A flight record run at cfb6ccd failed the design check alone (13 bench runs, at most 12), so the refill order cases moved into the late_refill run (c3353e0); an earlier flight record run at 7d885ee was stopped by the machine's memory limit.
 - r18_record_flight, ``signoff run --record`` of the flight revision at ee8cda7: SIGNOFF PASS, 30 checks (``record_flight_ee8cda7_summary.txt``).
 - Release sign-off of the base at ee8cda7: SIGNOFF PASS, 31 checks (``release_base_ee8cda7_summary.txt``).
-- r18_release_base and r18_release_flight, ``signoff run --release`` of both configurations at c144fe2: SIGNOFF PASS, 31 and 32 checks; mutants 30 of 30 and 19 of 20 in control logic by the main bench alone in each, survivor 109 (``copy1_ok`` stuck at 1, caught by the upset bench in r18_base); coverage by the main bench alone 99.7% of lines and 98.8% of branches (``release_base_summary.txt``, ``release_flight_summary.txt``).
+- r18_release_base and r18_release_flight, ``signoff run --release`` of both configurations at c144fe2: SIGNOFF PASS, 31 and 32 checks; mutants 30 of 30 and 19 of 20 in control logic by the main bench alone in each, survivor 109 (``copy1_ok`` stuck at 1, caught by the upset bench in r18_base); coverage by the main bench alone 99.7% of lines and 98.8% of branches (``release_base_summary.txt``, ``release_flight_summary.txt``). The same again at a54034a, the commit that declares release 1.1: SIGNOFF PASS, 31 and 32 checks (``release_base_a54034a_summary.txt``, ``release_flight_a54034a_summary.txt``).
 - The kit's extra DRC rules (``make drc-extra``) pass on the base GDS (110 minutes on 4 threads) and on the flight GDS (134 minutes on 4 threads) of run r18 (``drc_extra_base.txt``, ``drc_extra_flight.txt``); the density rules are not checked by either.
 
 Figures

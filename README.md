@@ -8,7 +8,7 @@ The routed base design of run r18: bank B (HT2, HT3) on the north edge, the next
 
 ## State
 
-**Release 1.1** (release commit c144fe2; note `doc/release-1.1.rst`, hand-off note `doc/handoff.rst`): both revisions of the batch-order RTL, signed off by run r18 and by the release sign-offs of run r18's build at commit c144fe2 (`signoff run --release`): r18_release_base SIGNOFF PASS, 31 checks, and r18_release_flight SIGNOFF PASS, 32 checks (`runs/r18/release_base_summary.txt`, `runs/r18/release_flight_summary.txt`). They compare figures with the record (`runs/signoff.csv`) that sign-off runs of the same build with `--record` renewed from the current bench: r18_record_base at 7d885ee (SIGNOFF PASS, 29 checks) and r18_record_flight at ee8cda7 (SIGNOFF PASS, 30 checks). Every figure below is from run r18 unless a row names another run. Release 1.0 (6a78f41, run r16) held the round-robin refill choice that release 1.1 replaces.
+**Release 1.1** (release commit c144fe2; note `doc/release-1.1.rst`, hand-off note `doc/handoff.rst`): both revisions of the batch-order RTL, signed off by run r18 and by the release sign-offs of run r18's build at commit c144fe2 (`signoff run --release`): r18_release_base SIGNOFF PASS, 31 checks, and r18_release_flight SIGNOFF PASS, 32 checks (`runs/r18/release_base_summary.txt`, `runs/r18/release_flight_summary.txt`), and the same again at a54034a, the commit that declares the release (`runs/r18/release_*_a54034a_summary.txt`). They compare figures with the record (`runs/signoff.csv`) that sign-off runs of the same build with `--record` renewed from the current bench: r18_record_base at 7d885ee (SIGNOFF PASS, 29 checks) and r18_record_flight at ee8cda7 (SIGNOFF PASS, 30 checks). Every figure below is from run r18 unless a row names another run. Release 1.0 (6a78f41, run r16) held the round-robin refill choice that release 1.1 replaces.
 
 **Run r18** is `make signoff THREADS=8 RECORD=--record` from a clean checkout of commit 185a61f (`build/` a link to a fresh folder under /var/cache), which built both revisions from the RTL and signed each off, and renewed `runs/signoff.csv`. Each revision's views were committed (92b709a, a7d8b99) before its sign-off read them.
 
@@ -88,7 +88,7 @@ The project needs OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KL
 
 ## Commands
 
-- `bash .ci/run` is the test command (passed at 173835a from a clean clone with an empty HOME and THREADS=3 in 35 minutes: 9 passed, 0 failed; at ee8cda7, whose bench is the release's, 8 passed and signoff-sources failed, refusing an output folder that a stopped earlier CI process had written into; CI on the release bench is open): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the upset bench and its broken copy, the broken refill order of `make refill-broken`, a read of the flight sign-off configuration, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
+- `bash .ci/run` is the test command (passed at 173835a from a clean clone with an empty HOME and THREADS=3 in 35 minutes: 9 passed, 0 failed; at a54034a, with the release's bench, from a clean clone with an empty HOME and THREADS=3 in 45 minutes beside two sign-off runs: 9 passed, 0 failed): model tests, `signoff run --only lock,design,bench,coverage,mutants`, the upset bench and its broken copy, the broken refill order of `make refill-broken`, a read of the flight sign-off configuration, the flow through placement with the floorplan and scan targets, and `signoff run --early` on the placed database. It prints `N passed, N failed`.
 - `make signoff THREADS=8` rebuilds everything from a clean checkout and signs off both revisions (about four hours on 8 threads; runs r16 and r18). `make base-signoff` does the base alone in `build/flow`: synthesis, floorplan, placement, clock tree, routing, the repair on extracted parasitics, useful skew, the SRAM output load stage, final database, GDS and hand-off views, then the measurements of the final database, the gate-level checks, the timing-model check and the sign-off command. `make flight-signoff` then runs the flight ECO's four passes on the base's final database in `build/flow/flight`, its final database, GDS, views, measurements and gate-level checks, the ECO's own target check (with the broken copy that must fail), the timing-model check and the flight sign-off. `RECORD=--record` renews `runs/signoff.csv`. Each stage is redone only when the content of its inputs changes (`flow/stamp.py`).
 - `make record-run RECORD_RUN=rNN` after `make signoff` takes the global-route measurements, the congestion map and both layout pictures, and copies the short reports under `runs/rNN`; `make handoff-tables HANDOFF_RUN=rNN` writes the hand-off note's tables; `make drc-extra` runs the drc check with the kit's extra rules on both revisions' GDS.
 - `make place`, `make cts`, `make route`, `make eco`, `make skew`, `make loads`, `make final`, `make gds`, `make views`, `make flight` stop at a stage; `make measure MEASURE_STAGE=cts|grt|final` writes the own measurements; `make gate-checks` runs the scan flush and the four-state reset check, each with the broken copies that must fail; `make flight-targets` holds the flight ECO to its size, move and hold-buffer targets; `make model-check` compares the Liberty models with flat timing.
